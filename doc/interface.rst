@@ -1,0 +1,208 @@
+Shell tester interface
+======================
+
+The shell tester has four request ports on its west edge and one result
+port on its east edge, all on ``clk``, and a control ring and the scan ports
+on its north edge. Every top port is registered inside the block, and no
+path runs from an input port to an output port. The arithmetic behind the
+results is in the specification (``doc/specification.rst``).
+
+Every valid/ready port transfers on a rising edge at which both valid and
+ready are high. The result port has a valid only, because the sort buffer
+downstream always accepts.
+
+Top ports
+---------
+
+=================  =====  =========  =====  ===========================================
+Port               Dir    Width      Edge   Meaning
+=================  =====  =========  =====  ===========================================
+clk                in     1          north  core clock, 680 ps
+rst_n              in     1          north  core reset, active low, asynchronous to clk
+ring_clk           in     1          north  ring clock, 10 ns, asynchronous to clk
+ring_rst_n         in     1          north  ring reset, active low
+ray_valid          in     1          west   ray write request
+ray_ready          out    1          west   ray write accepted when high with ray_valid
+ray_slot           in     6          west   ray buffer slot
+ray_data           in     192        west   ray record
+pair_valid         in     1          west   pair request
+pair_ready         out    1          west   pair accepted when high with pair_valid
+pair_slot          in     6          west   ray buffer slot of the pair's ray
+pair_base          in     8          west   base triangle index
+pair_tag           in     16         west   tag returned with every beat
+fill_valid         in     1          west   frame fill request
+fill_ready         out    1          west   fill accepted when high with fill_valid
+fill_addr          in     12         west   bank (11:8) and base triangle (7:0)
+fill_data          in     128        west   word written
+res_valid          out    8          east   bit t: channel t carries a beat
+res_tag            out    16 x 8     east   bits 16t + 15 to 16t: tag of channel t
+res_group          out    3 x 8      east   bits 3t + 2 to 3t: beat index of channel t
+res_lower          out    64 x 8     east   bits 64t + 8j + 7 to 64t + 8j: lower code, lane j
+res_upper          out    64 x 8     east   bits 64t + 8j + 7 to 64t + 8j: upper code, lane j
+ring_in            in     1          north  ring serial input
+ring_shift         in     1          north  shift the ring one stage
+ring_capture       in     1          north  load snapshots and settings into the ring
+ring_update        in     1          north  copy the ring's settings to the holding registers
+ring_out           out    1          north  ring serial output
+scan_en            in     1          north  scan shift enable
+scan_in            in     20         north  scan chain inputs
+scan_out           out    20         north  scan chain outputs
+=================  =====  =========  =====  ===========================================
+
+The widths of the result port are given at L = 8. In general ``res_group``
+has log2(64/L) bits a channel and ``res_lower`` and ``res_upper`` 8L bits a
+channel. Channel t carries the beats of tile t. Lane j of a beat with index b
+carries subtriangle b L + j.
+
+Ready behaviour
+^^^^^^^^^^^^^^^
+
+==========  ============================================================
+Port        Ready is high when
+==========  ============================================================
+ray_ready   the core is out of reset
+fill_ready  the core is out of reset and no height fill is waiting
+pair_ready  the core is out of reset, the configuration has arrived from
+            the ring, no write holds pairs off, a tile is free and the
+            cycle begins a rotation period
+==========  ============================================================
+
+Every ready is low from the second edge after ``rst_n`` falls until the
+internal reset has ended. ``pair_ready`` then stays low until the
+configuration transfer from the ring has landed.
+
+Writes and ordering
+-------------------
+
+The outcome is fixed wherever requests meet on one slot, triangle, bank or
+cycle:
+
+==============================================  ==========================================
+Meeting                                         Outcome
+==============================================  ==========================================
+ray write to slot s, pair on slot s, same edge  the pair reads the old record
+ray write accepted before a pair on its slot    the pair reads the new record
+fill to a header or height bank, pair on the    the pair reads the old words
+same triangle, same edge
+fill accepted before a pair on its triangle     the pair reads the new words
+two ray writes to one slot                      the later one holds
+two fills to one address                        the later one holds
+ray write and fill, same edge                   independent; both are written
+fill with bank field 10 to 15                   accepted, counted as dropped, no memory
+                                                changes
+pair on a slot or triangle never written        the result follows whatever the memory
+                                                holds; the order is free
+==============================================  ==========================================
+
+Pairs are held off to keep this order. A ray write or a header fill accepted
+at edge W holds ``pair_ready`` low in the cycle that begins at W. A height
+fill accepted at edge W holds both ``pair_ready`` and ``fill_ready`` low until
+every pair accepted up to W has finished its height reads and the fill has
+been written. The memories keep their contents through either reset.
+
+Results
+-------
+
+A pair's beats leave on G consecutive cycles on channel t of the tile that
+took it, the first 27 edges after acceptance and the last 26 + G. Each beat
+carries the pair's tag and its beat index in ``res_group``. The group order
+follows the rotation and depends on the acceptance cycle. Beats of different
+pairs on different channels can leave in the same cycle, and the order
+between channels is free.
+
+Interval codes: lower code n stands for step n of 256, upper code n for step
+n + 1, and lower 255 with upper 0 is the empty code.
+
+Control ring
+------------
+
+The ring is a shift register of 290 stages on ``ring_clk`` (226 + 8L).
+Stage 0 drives ``ring_out``. On a ``ring_clk`` edge:
+
+=================  ===========================================================
+Input high         Action
+=================  ===========================================================
+ring_capture       every field is loaded: counters from their snapshot,
+                   settings from the holding registers
+ring_shift         stage i takes stage i + 1, the last stage takes ring_in
+ring_update        the holding registers take the setting fields of the
+                   stages as they were before the edge
+=================  ===========================================================
+
+``ring_capture`` wins over ``ring_shift`` in the same cycle. ``ring_update``
+can come with either and uses the stages' old values.
+
+Field map
+^^^^^^^^^
+
+=============================  ===========  ================================
+Stages                         Reset        Field
+=============================  ===========  ================================
+1:0                            3            default level (read and write)
+33:2                           0            accepted pairs
+65:34                          0            ray writes
+97:66                          0            fills written
+129:98                         0            fills dropped (reserved bank)
+161:130                        0            cycles with pair_valid high and
+                                            pair_ready low, out of reset
+193:162                        0            rejected pairs
+225:194                        0            non-empty intervals sent
+226 + 8t + 7 to 226 + 8t       all ones     lane enables of tile t, bit j for
+                                            lane j (read and write)
+=============================  ===========  ================================
+
+The counters are 32 bits and wrap. They count in the core domain and are
+cleared by a core reset. All seven are snapshot in the same core cycle. The
+ring keeps a recent snapshot that is refreshed continuously, and the
+snapshot that ``ring_capture`` loads was taken at most 16 ``ring_clk``
+cycles before the capture. Counter fields written through the ring are
+ignored on update.
+
+Configuration crossing
+^^^^^^^^^^^^^^^^^^^^^^
+
+The holding registers (default level and lane enables) live on ``ring_clk``.
+They reach the core as held data qualified by a request and acknowledge
+handshake on levels. The ring raises its request after each
+``ring_update`` and after its own reset, and also whenever the core raises
+its own configuration request, which the core holds from the end of a core
+reset until the data has landed. The ring keeps the data stable until the
+core's acknowledge arrives. Counter snapshots cross back from the core in the
+same manner.
+
+Tile ports
+----------
+
+Each ``shell_tile`` has these ports. Every input is sampled into a register
+inside the tile, and every output comes from a register.
+
+================  =====  ========  ==============================================
+Port              Dir    Width     Meaning
+================  =====  ========  ==============================================
+clk               in     1         core clock
+rst_n             in     1         synchronous reset from the top, active low
+dsp_valid         in     1         a pair is dispatched to this tile
+dsp_tag           in     16        the pair's tag
+dsp_level         in     2         resolved level, 1 to 3
+dsp_ray           in     192       ray record
+dsp_frame         in     221       header bits 220:0 (origin, basis, shift)
+lane_enable       in     L         lane enables, sampled with dsp_valid
+hgt_valid         in     1         the group of this beat was read
+hgt_group         in     3         the height bank of this beat
+hgt_data          in     128       the height word of this beat
+res_valid         out    1         a beat
+res_group         out    log2(G)   beat index
+res_lower         out    8L        lower codes, lane j at 8j + 7 to 8j
+res_upper         out    8L        upper codes
+res_tag           out    16        the pair's tag
+res_reject        out    1         high on the first beat of a rejected pair
+res_hits          out    4         non-empty intervals in this beat
+scan_en           in     1         scan shift enable
+scan_in           in     2         scan chain inputs
+scan_out          out    2         scan chain outputs
+================  =====  ========  ==============================================
+
+``dsp_valid`` comes at most once every G cycles and only at the start of a
+rotation period. The heights of beat i arrive 16 + i cycles after
+``dsp_valid`` and the beat leaves the tile's output register 21 + i cycles
+after it. At L below 8 the same group's word is presented for P cycles.
