@@ -147,7 +147,7 @@ Stages                         Reset        Field
                                             pair_ready low, out of reset
 193:162                        0            rejected pairs
 225:194                        0            non-empty intervals sent
-226 + 8t + 7 to 226 + 8t       all ones     lane enables of tile t, bit j for
+226 + Lt + L - 1 to 226 + Lt   all ones     lane enables of tile t, bit j for
                                             lane j (read and write)
 =============================  ===========  ================================
 

@@ -159,7 +159,10 @@ bound:
 * U0_lo + V0_lo > 2^24 and U1_lo + V1_lo > 2^24.
 
 Every beat of a rejected pair carries the empty code in every lane. The
-reject takes precedence over a disabled lane.
+reject takes precedence over a disabled lane. The case, the reciprocal and
+the lane terms below are not used for a rejected pair, and a reversed
+segment can leave them undefined (its rate bounds cross), so the hardware
+must give the empty codes whatever they hold.
 
 Height rate
 ^^^^^^^^^^^
@@ -217,8 +220,11 @@ falling     fl(H0_lo, eb) - cl(Pmax, eb)            cl(H0_hi, es) - fl(Pmin, es)
 ==========  ======================================  ======================================
 
 Each numerator is split into a term of the lane's height and a term of the
-pair, and each term is rounded on its own, in the direction shown. The
-bounds on steps, in units of 2^-16 step, are then:
+pair, and each term is rounded on its own, in the direction shown. The pair
+terms (cl(H0_hi, eb) and fl(H0_lo, es) when rising, fl(H0_lo, eb) and
+cl(H0_hi, es) when falling) can be clamped to [-8193, 532480] without
+changing any result, because every lane term lies in [0, 2^19]. The bounds on
+steps, in units of 2^-16 step, are then:
 
 * Ke = 0 if Ne <= 0, else Ne * rlo if Ne < 2^13, else 2^26 (beyond the end)
 * Kx = 2^24 if Nx >= 2^13, else min(Nx * rhi, 2^24) if Nx >= 0
@@ -230,17 +236,21 @@ The interval is empty when Nx < 0 or Ke > Kx. Otherwise its codes are:
 
 For a level pair, with Hlo = min(H0_lo, H1_lo) and Hhi = max(H0_hi, H1_hi),
 a lane gives the whole segment [0, 255] when Pmin <= Hhi and Pmax >= Hlo,
-and the empty code otherwise.
+and the empty code otherwise. Equivalently hmin <= fl(Hhi, 16) and
+hmax >= cl(Hlo, 16), and these two bounds can be clamped to [-1, 256].
 
 Interval codes
 ^^^^^^^^^^^^^^
 
 An interval is a pair of 8-bit codes. Lower code n stands for step n
 (position n/256 of the segment) and upper code n for step n + 1 (position
-(n + 1)/256). So [0, 255] is the whole segment, a crossing at exactly step
-256 gives upper code 255, and a crossing at an integer step k gives the
-code k as a lower bound and also as an upper bound. The empty code is lower
-255, upper 0. Every other code has lower <= upper.
+(n + 1)/256). So [0, 255] is the whole segment, and an upper bound at
+exactly step 256 has upper code 255. A bound at an integer step k is coded k
+both as a lower and as an upper bound. Because the bounds are rounded
+outward, a lane can return a code one step wider than the exact crossing.
+The empty code is lower 255, upper 0. Every other code has lower <= upper,
+and every code other than the empty code, the whole segment of a disabled
+lane included, counts as a non-empty interval.
 
 The first row that applies gives a lane's interval:
 
@@ -257,7 +267,8 @@ otherwise                     as computed above
 Conservative bound
 ^^^^^^^^^^^^^^^^^^
 
-For every ray, frame and slab, every step k in [0, 256] at which the exact
+For every ray with t0 <= t1, every frame and every slab, every step k in
+[0, 256] at which the exact
 (unrounded) height of the ray lies within [hmin, hmax] and the exact (u, v)
 lies inside the base triangle is covered by the interval, in the meaning of
 the codes above. The reference model's own tests hold the model to this
