@@ -57,19 +57,42 @@ carries subtriangle b L + j.
 Ready behaviour
 ^^^^^^^^^^^^^^^
 
+Each ready is a register. Its value in the cycle that begins at edge n
+already takes account of the transfers accepted at edge n.
+
 ==========  ============================================================
 Port        Ready is high when
 ==========  ============================================================
 ray_ready   the core is out of reset
 fill_ready  the core is out of reset and no height fill is waiting
 pair_ready  the core is out of reset, the configuration has arrived from
-            the ring, no write holds pairs off, a tile is free and the
-            cycle begins a rotation period
+            the ring, no write holds pairs off and the cycle is the first
+            of a rotation period
 ==========  ============================================================
 
-Every ready is low from the second edge after ``rst_n`` falls until the
-internal reset has ended. ``pair_ready`` then stays low until the
-configuration transfer from the ring has landed.
+A tile is busy for G cycles after it takes a pair, and at most one pair is
+accepted in a rotation period of P cycles, where G = 8 P. A tile is
+therefore always free when a period begins, and ``pair_ready`` never waits
+for one. At L = 8 every cycle begins a rotation period.
+
+Every ready is low from the third ``clk`` edge after ``rst_n`` falls, or the
+fourth if the first synchronizer stage resolves late. Writes accepted before
+that edge are still written. Pairs accepted before it are dropped with every
+other pair in flight. ``res_valid`` is low from the fifth edge after
+``rst_n`` falls (the sixth if the first stage resolves late) until new pairs
+reach the port.
+
+The internal reset ends at the eighth edge after ``rst_n`` rises (the ninth
+if a stage resolves late), and ``ray_ready`` and ``fill_ready`` rise at the
+next edge. The cycle that begins where the internal reset ends is the first
+cycle of rotation period 0. ``pair_ready`` stays low until the configuration
+transfer from the ring has landed, which takes at most five ``ring_clk``
+cycles and five ``clk`` cycles after the internal reset ends.
+
+At power-up, hold ``ring_rst_n`` low for at least eight ``ring_clk`` cycles
+before you release ``rst_n``. The synchronizers start in an unknown state,
+and the core must not take its first configuration from a ring that has not
+yet been reset.
 
 Writes and ordering
 -------------------
@@ -94,11 +117,30 @@ pair on a slot or triangle never written        the result follows whatever the 
                                                 holds; the order is free
 ==============================================  ==========================================
 
+The bank field of ``fill_addr`` selects one of ten memories:
+
+==========  ===============================================
+Bank field  Memory written
+==========  ===============================================
+k = 0 to 7  height bank k, holding subtriangle group k
+8           header bank 0, holding header bits 127:0
+9           header bank 1, holding header bits 255:128
+10 to 15    none, the fill is dropped
+==========  ===============================================
+
 Pairs are held off to keep this order. A ray write or a header fill accepted
-at edge W holds ``pair_ready`` low in the cycle that begins at W. A height
-fill accepted at edge W holds both ``pair_ready`` and ``fill_ready`` low until
-every pair accepted up to W has finished its height reads and the fill has
-been written. The memories keep their contents through either reset.
+at edge W is written at edge W + 3 and holds ``pair_ready`` low in the cycle
+that begins at W, so that no pair is accepted at W + 1. A dropped fill holds
+nothing off.
+
+A height fill accepted at edge W is written at edge Y + 1. Y is the later of
+W + 2 and A + G + 17, where A is the last edge at or before W at which a pair
+was accepted. ``pair_ready`` and ``fill_ready`` are low in the cycles that
+begin at W to Y - 1 and can rise again in the cycle that begins at Y. With a
+pair accepted at W itself and L = 8, the fill is written at W + 26.
+
+Every write accepted before the readies fall in a core reset is written. The
+memories keep their contents through either reset.
 
 Results
 -------
@@ -155,7 +197,11 @@ The counters are 32 bits and wrap. They count in the core domain and are
 cleared by a core reset. All seven are snapshot in the same core cycle. The
 ring keeps a recent snapshot that is refreshed continuously, and the
 snapshot that ``ring_capture`` loads was taken at most 16 ``ring_clk``
-cycles before the capture. Counter fields written through the ring are
+cycles before the capture. There are two exceptions. For about three
+``ring_clk`` cycles after a ring reset the counter fields read zero, and
+after a core reset the core waits 64 ``clk`` cycles before its first new
+snapshot, so a capture in the first 16 ``ring_clk`` cycles after a core
+reset can still show the counts from before it. Counter fields written through the ring are
 ignored on update.
 
 Configuration crossing
@@ -181,13 +227,13 @@ Port              Dir    Width     Meaning
 ================  =====  ========  ==============================================
 clk               in     1         core clock
 rst_n             in     1         synchronous reset from the top, active low
-dsp_valid         in     1         a pair is dispatched to this tile
+dsp_valid         in     1         a pair is dispatched, one cycle ahead of its data
 dsp_tag           in     16        the pair's tag
 dsp_level         in     2         resolved level, 1 to 3
 dsp_ray           in     192       ray record
 dsp_frame         in     221       header bits 220:0 (origin, basis, shift)
-lane_enable       in     L         lane enables, sampled with dsp_valid
-hgt_valid         in     1         the group of this beat was read
+lane_enable       in     L         lane enables, sampled with the dispatch bus
+hgt_valid         in     1         the group of this beat was read, with hgt_data
 hgt_group         in     3         the height bank of this beat
 hgt_data          in     128       the height word of this beat
 res_valid         out    1         a beat
@@ -202,7 +248,14 @@ scan_in           in     2         scan chain inputs
 scan_out          out    2         scan chain outputs
 ================  =====  ========  ==============================================
 
-``dsp_valid`` comes at most once every G cycles and only at the start of a
-rotation period. The heights of beat i arrive 16 + i cycles after
-``dsp_valid`` and the beat leaves the tile's output register 21 + i cycles
-after it. At L below 8 the same group's word is presented for P cycles.
+The tile samples ``dsp_valid`` at edge D - 1 and the rest of the dispatch
+bus (``dsp_tag``, ``dsp_level``, ``dsp_ray``, ``dsp_frame`` and
+``lane_enable``) at edge D, one cycle later. The early valid lets the tile
+open the clock gates of its input register from a register of its own,
+because the enable of a gate must not come straight from a port. A pair is
+dispatched to a tile at most once every G cycles and only at the start of a
+rotation period. The heights of beat i are sampled at edge D + 16 + i, and
+beat i is loaded into the tile's output register at edge D + 21 + i. At L
+below 8 the same group's word is presented for P cycles. ``hgt_valid`` is
+data that travels with ``hgt_data``, and the tile opens the gate of its
+height register from its own pipeline.

@@ -332,8 +332,8 @@ The six cycles between 26 + G and the limit are kept for physical design.
 Tile interface timing
 ^^^^^^^^^^^^^^^^^^^^^
 
-Relative to the edge D at which a tile samples ``dsp_valid`` (edge 5 above),
-the tile samples the heights of beat i at edge D + 16 + i and loads its
+Relative to the edge D at which a tile samples the dispatch bus (edge 5
+above, with ``dsp_valid`` sampled one edge earlier), the tile samples the heights of beat i at edge D + 16 + i and loads its
 output register with beat i at edge D + 21 + i. Each tile port is registered
 inside the tile, and the top registers each signal that it sends to a tile.
 
@@ -356,8 +356,9 @@ ring_clk   10 ns      5 ns       control ring, asynchronous to clk
 =========  =========  =========  ==========================================
 
 Each domain has its own active-low reset input (``rst_n``, ``ring_rst_n``)
-taken through a three-stage synchronizer. Every register resets
-synchronously. The ready registers are cleared from the second synchronizer
+taken through a three-stage synchronizer. Every control register
+(valids, counters, state) resets synchronously. Datapath registers have no
+reset, because a valid that the reset clears qualifies each of them. The ready registers are cleared from the second synchronizer
 stage, the internal reset comes from the third stage and is stretched by
 four cycles to cover the reset tree, and no ready rises before the stretched
 reset has ended. So no port accepts a transfer while the logic behind it is
