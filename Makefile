@@ -1,0 +1,116 @@
+# Shell tester build
+
+LEVEL ?= shell_tile
+THREADS ?= 6
+CPUS ?= 0-5
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/$(LEVEL)/level.mk
+
+BUILD := build/flow/$(LEVEL)
+RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
+REPORTS := $(BUILD)/reports/asap7/$(LEVEL)/base
+STAMPS := $(BUILD)/stamps
+PIN := taskset -c $(CPUS)
+
+FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/flow_targets.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+STAGE = flow/common/stage.sh
+
+.PHONY: all blocks synth floorplan place cts route finish gds views picture timing check-floorplan clean
+
+all: route
+
+# Synthesis
+SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(SYNTH_MACRO_LIBS)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+export DESIGN_NAME := $(LEVEL)
+export SYNTH_DIR = $(BUILD)/synth
+export SYNTH_THREADS = $(THREADS)
+export SYNTH_LIB_FILES = $(SYNTH_LIBS)
+export SYNTH_DONT_USE
+export SYNTH_RTL_FILES = $(RTL_FILES)
+export SYNTH_SDC = $(FUNC_SDC)
+export SYNTH_BLACKBOXES
+
+# Views of the hardened levels that this one places
+blocks:
+	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory views LEVEL=$(block) &&) true
+
+synth: blocks
+	@mkdir -p $(STAMPS)
+	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
+	$(STAGE) synth synth - $(RESULTS)/1_synth.odb $(STAMPS)/synth.variables \
+		$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	@mkdir -p $(RESULTS) $(SYNTH_DIR)
+	$(PIN) $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04|^cells|^registers|^area|^worst" $(SYNTH_DIR)/synth.log
+	cp $(SYNTH_DIR)/netlist.v $(RESULTS)/1_2_yosys.v
+	printf 'set scan_en_free 1\nsource %s\n' $(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	python3 flow/common/synth_figures.py $(RESULTS)/1_2_yosys.v --json $(SYNTH_DIR)/figures.json
+
+# Layout stages, each skipped while the hash of its inputs is unchanged
+define layout_stage
+$(1): $(2)
+	@mkdir -p $(STAMPS)
+	$$(FLOW) write-flow-variables FLOW_VARIABLES_FILE=$(CURDIR)/$(STAMPS)/$(1).variables
+	$(STAGE) $(1) $(3) $(2) $(RESULTS)/$(4) $(STAMPS)/$(1).variables $(5) -- $$(MAKE) --no-print-directory do-$(1)
+endef
+
+$(eval $(call layout_stage,floorplan,synth,floorplan,2_floorplan.odb,flow/$(LEVEL)/floorplan.py))
+$(eval $(call layout_stage,place,floorplan,place,3_place.odb,))
+$(eval $(call layout_stage,cts,place,cts,4_cts.odb,))
+$(eval $(call layout_stage,route,cts,route,5_route.odb,))
+$(eval $(call layout_stage,finish,route,final,6_final.odb,))
+
+do-floorplan:
+	python3 flow/$(LEVEL)/floorplan.py --synth $(SYNTH_DIR) --out $(BUILD)/floorplan.mk
+	$(FLOW) do-floorplan
+
+do-place:
+	$(FLOW) do-place
+	$(FLOW) write-def STAGE_ODB=3_place
+
+do-cts:
+	$(FLOW) do-cts
+
+do-route:
+	$(FLOW) do-route
+	$(FLOW) write-def STAGE_ODB=5_route
+
+do-finish:
+	$(FLOW) do-finish
+
+gds: finish
+	$(FLOW) do-gds
+
+# Abstract views of a hardened level, from the placed stage unless told a later one
+VIEW_STAGE ?= 3_place
+VIEW_NEEDS = $(word $(firstword $(subst _, ,$(VIEW_STAGE))),synth floorplan place cts route finish)
+views: $(VIEW_NEEDS)
+	$(FLOW) do-views VIEW_STAGE=$(VIEW_STAGE)
+
+# Picture of the placed layout
+picture: place
+	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/3_place.def \
+		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=0.1
+
+# Timing of a saved stage, with failing endpoints split by unit
+REPORT_STAGE ?= 3_place
+timing:
+	@mkdir -p $(REPORTS)
+	$(FLOW) do-timing REPORT_STAGE=$(REPORT_STAGE) REPORT_FILE=$(CURDIR)/$(REPORTS)/timing_$(REPORT_STAGE).txt
+
+# Floorplan and scan targets, on the placed design unless told another stage
+CHECK_STAGE ?= 3_place
+check-floorplan: place
+	python3 scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS) \
+		--stage $(CHECK_STAGE) --variables $(STAMPS)/place.variables
+
+clean:
+	rm -rf $(BUILD)

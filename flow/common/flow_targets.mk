@@ -1,0 +1,25 @@
+# Project targets inside the open flow
+
+.PHONY: write-flow-variables
+write-flow-variables:
+	$(file >$(FLOW_VARIABLES_FILE),$(foreach V,$(ISSUE_VARIABLES_NAMES),$V=$($V)$(newline)))
+	@true
+
+.PHONY: write-def
+write-def:
+	$(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_def.tcl
+
+.PHONY: do-views
+do-views:
+	CORNERS=slow VIEW_CORNER=slow $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl
+	CORNERS=fast VIEW_CORNER=fast $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl
+
+.PHONY: do-picture
+do-picture:
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(COMMON_DIR)/save_picture.tcl
+
+.PHONY: do-timing
+do-timing:
+	$(OPENROAD_CMD) -no_splash $(COMMON_DIR)/report_timing.tcl > $(REPORT_FILE).log 2>&1 || (tail $(REPORT_FILE).log; exit 1)
+	python3 $(COMMON_DIR)/timing_by_unit.py $(REPORT_FILE).ends > $(REPORT_FILE).units
+	cat $(REPORT_FILE) $(REPORT_FILE).units

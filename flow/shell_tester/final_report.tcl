@@ -1,0 +1,5 @@
+# Shell tester final report settings
+
+# Give M8 and M9 a resistance, which the platform leaves out, so that the drop analysis of the supply can run
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

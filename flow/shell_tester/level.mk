@@ -1,0 +1,10 @@
+# Shell tester sources
+
+RTL_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/shell_tile.sv
+FUNC_SDC = flow/constraints/shell_tester_func.sdc
+SHIFT_SDC = flow/constraints/shell_tester_shift.sdc
+
+# The tiles stay black boxes and the SRAMs are read as macros
+SYNTH_BLACKBOXES = shell_tile
+SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# Shell tile outline
+
+import argparse
+import json
+import math
+import os
+
+# Kit geometry, in um
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+TAP_AREA = 0.0729
+TAP_PITCH = 25.0
+
+# Growth of cell area from the synthesized netlist to the routed tile. The
+# layout share, taps aside, is the 4.8% that the first routed tile measured.
+SCAN_GROWTH_PER_FLOP = 0.0729
+LAYOUT_GROWTH = 0.05
+
+# Routed utilization and shape
+TARGET_UTILIZATION = 0.68
+WIDTH_PER_HEIGHT = 1.0
+MARGIN_ROWS = 2
+
+
+def snap(value, pitch):
+    return round(math.ceil(value / pitch - 1e-9) * pitch, 3)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--synth", required=True, help="synthesis folder with figures.json")
+    parser.add_argument("--out", required=True, help="make fragment to write")
+    args = parser.parse_args()
+
+    with open(os.path.join(args.synth, "figures.json")) as handle:
+        figures = json.load(handle)
+
+    # Derive the cell area of the routed tile
+    scan_area = figures["flops"] * SCAN_GROWTH_PER_FLOP
+    logic_area = (figures["area_um2"] + scan_area) * (1 + LAYOUT_GROWTH)
+
+    # Size the core so that the routed cells and taps fill it to the target
+    core_area = logic_area / TARGET_UTILIZATION
+    height = math.sqrt(core_area / WIDTH_PER_HEIGHT)
+    taps = 2 * height / ROW_HEIGHT * (height * WIDTH_PER_HEIGHT / TAP_PITCH + 2)
+    core_area = (logic_area + taps * TAP_AREA) / TARGET_UTILIZATION
+    core_height = snap(math.sqrt(core_area / WIDTH_PER_HEIGHT), 2 * ROW_HEIGHT)
+    core_width = snap(core_area / core_height, SITE_WIDTH)
+
+    # Leave a margin of rows round the core for the pins
+    margin_x = snap(MARGIN_ROWS * ROW_HEIGHT, SITE_WIDTH)
+    margin_y = MARGIN_ROWS * ROW_HEIGHT
+    die_width = round(core_width + 2 * margin_x, 3)
+    die_height = round(core_height + 2 * margin_y, 3)
+
+    print(f"synthesized area {figures['area_um2']:.1f} um2, {figures['flops']} flops")
+    print(f"scan growth {scan_area:.1f} um2, layout growth {LAYOUT_GROWTH:.0%}")
+    print(f"core {core_width} x {core_height} um, die {die_width} x {die_height} um")
+    print(f"utilization at synthesis {figures['area_um2'] / (core_width * core_height):.1%}, "
+          f"expected routed {(logic_area + taps * TAP_AREA) / (core_width * core_height):.1%}")
+
+    with open(args.out, "w") as handle:
+        handle.write(f"export DIE_AREA = 0 0 {die_width} {die_height}\n")
+        handle.write(f"export CORE_AREA = {margin_x} {margin_y} "
+                     f"{round(margin_x + core_width, 3)} {round(margin_y + core_height, 3)}\n")
+
+
+if __name__ == "__main__":
+    main()
