@@ -389,6 +389,12 @@ tile has a root gate that closes when the tile holds no pair. Every gate is
 forced open while its domain's reset is asserted, so that gated registers see
 the reset. A valid bit is never behind the gate that it controls, and a
 tile's root gate closes only after the tile's output valid has cleared.
+The enable of every gate comes from a register of its own domain, never
+straight from an input port, because a gate's clock arrives well before the
+registers' mean arrival, from which the port budgets count. The ring's shift
+stages and holding registers move on ``ring_shift``, ``ring_capture`` and
+``ring_update``, which no register can foresee, so they hold their data on an
+enable instead of a gate.
 
 Control ring
 ------------

@@ -14,7 +14,9 @@ LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 
 def cell_areas():
     areas = {}
-    for path in glob.glob(os.path.join(LIB_DIR, "asap7sc7p5t_*_SS_nldm_*.lib*")):
+    paths = glob.glob(os.path.join(LIB_DIR, "asap7sc7p5t_*_SS_nldm_*.lib*"))
+    paths += glob.glob(os.path.join(LIB_DIR, "fakeram*.lib"))
+    for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
             name = None
@@ -54,6 +56,11 @@ def main():
     if missing:
         raise SystemExit(f"no Liberty area for {', '.join(missing)}")
 
+    # Keep the memories apart from the standard cells
+    macros = {name: n for name, n in counts.items() if name.startswith("fakeram")}
+    for name in macros:
+        del counts[name]
+
     # Sum cells, registers and threshold flavours
     cells = sum(counts.values())
     flops = sum(n for name, n in counts.items() if re.match(r"(DFF|SDF)", name))
@@ -68,6 +75,8 @@ def main():
         "flop_area_um2": round(sum(areas[k] * n for k, n in counts.items() if re.match(r"(DFF|SDF)", k)), 3),
         "slvt_cells": slvt,
         "slvt_share_pct": round(100.0 * slvt / cells, 2),
+        "macros": sum(macros.values()),
+        "macro_area_um2": round(sum(areas[k] * n for k, n in macros.items()), 3),
     }
     for name, value in figures.items():
         print(f"{name:16s} {value}")

@@ -1,0 +1,25 @@
+include = "signoff/shell_tile.limits.toml"
+design = "designs/shell_tile.json"
+
+[files]
+synth = "build/flow/shell_tile/results/asap7/shell_tile/base/1_2_yosys.v"
+def = "build/flow/shell_tile/results/asap7/shell_tile/base/6_final.def"
+gds = "build/flow/shell_tile/results/asap7/shell_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/shell_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shell_tile_shift.sdc"]
+
+# Scan chains are stitched after placement; the RTL ties the outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
