@@ -258,4 +258,8 @@ rotation period. The heights of beat i are sampled at edge D + 16 + i, and
 beat i is loaded into the tile's output register at edge D + 21 + i. At L
 below 8 the same group's word is presented for P cycles. ``hgt_valid`` is
 data that travels with ``hgt_data``, and the tile opens the gate of its
-height register from its own pipeline.
+height register from its own pipeline. The top holds ``hgt_valid`` high on
+the beats of exactly the groups that hold a present subtriangle (for all P
+cycles of each at L below 8), and the tile takes it as the group's presence,
+with slots 4 to 7 of group 0 absent at level 1. ``hgt_group`` is driven on
+every beat, read or not.

@@ -14,7 +14,7 @@ if {[string index $stage 0] >= 4} {
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string index $stage 0] >= 5} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
     estimate_parasitics -placement
 }

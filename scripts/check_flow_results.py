@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# Routed flow results against the open list
+
+import argparse
+import os
+import re
+import sys
+
+
+def read_pending(path):
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def read_timing(path):
+    figures = {}
+    patterns = {
+        "setup_ps": r"^worst slack max (\S+)",
+        "tns_ps": r"^tns max (\S+)",
+        "hold_ps": r"^worst slack min (\S+)",
+    }
+    with open(path) as handle:
+        text = handle.read()
+    for name, pattern in patterns.items():
+        found = re.search(pattern, text, re.MULTILINE)
+        if not found:
+            raise SystemExit(f"FAIL {path}: no line for {name}")
+        figures[name] = float(found.group(1))
+    return figures
+
+
+def read_router(path):
+    # Take the last count that the detailed router printed
+    counts = []
+    with open(path) as handle:
+        for line in handle:
+            found = re.search(r"Number of violations = (\d+)", line)
+            if found:
+                counts.append(int(found.group(1)))
+    if not counts:
+        raise SystemExit(f"FAIL {path}: the router printed no violation count")
+    return counts[-1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--build", default="build/flow")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    base = os.path.join(args.build, args.level)
+    reports = os.path.join(base, "reports/asap7", args.level, "base")
+    logs = os.path.join(base, "logs/asap7", args.level, "base")
+    timing = os.path.join(reports, "timing_6_final.txt")
+    router = os.path.join(logs, "5_2_route.log")
+    for path in (timing, router):
+        if not os.path.exists(path):
+            raise SystemExit(f"FAIL {args.level}: {path} is missing")
+
+    # Compare each figure with its bound, then with the open list
+    print(f"checking the routed {args.level}")
+    figures = read_timing(timing)
+    figures["router_violations"] = read_router(router)
+    pending = read_pending(args.pending)
+    limits = {"setup_ps": 0.0, "hold_ps": 0.0, "router_violations": 0}
+    failed = False
+    for name, limit in limits.items():
+        value = figures[name]
+        met = value <= limit if name == "router_violations" else value >= limit
+        key = f"flow_{args.level}_{name}"
+        if met:
+            print(f"PASS {key} {value}")
+        elif key in pending:
+            print(f"OPEN {key} {value} (listed: {pending[key]})")
+        else:
+            print(f"FAIL {key} {value}, not listed in {args.pending}")
+            failed = True
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
