@@ -89,8 +89,8 @@ do-finish:
 gds: finish
 	$(FLOW) do-gds
 
-# Abstract views of a hardened level, from the placed stage unless told a later one
-VIEW_STAGE ?= 3_place
+# Abstract views of a hardened level, from the final stage unless told an earlier one
+VIEW_STAGE ?= 6_final
 VIEW_NEEDS = $(word $(firstword $(subst _, ,$(VIEW_STAGE))),synth floorplan place cts route finish)
 views: $(VIEW_NEEDS)
 	$(FLOW) do-views VIEW_STAGE=$(VIEW_STAGE)
@@ -114,3 +114,5 @@ check-floorplan: place
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/checks.mk
