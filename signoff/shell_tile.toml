@@ -23,3 +23,19 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Tile port budgets, derived from the top's: 480 ps outside the tile, the rest
+# inside, counted from the mean clock arrival; every input is launched no
+# sooner than 25 ps after the edge by a register of the top
+[[timing.port]]
+name = ["dsp_*", "lane_enable*", "hgt_*", "rst_n", "scan_en", "scan_in*"]
+input_ns = [0.025, 0.480]
+
+[[timing.port]]
+name = ["res_*", "scan_out*"]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -17,6 +17,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan, from the synthesized area
 -include $(WORK_HOME)/floorplan.mk
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/sizing_rules.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M2 M4
 export IO_PLACER_V = M3 M5
@@ -36,11 +37,14 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS = 0 clk 1 clk
 
 # Clock tree, with timing repaired against the SDC re-read after the tree
-export PRE_CTS_TCL = $(COMMON_DIR)/cts_wires.tcl
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_root_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Repair sizes and buffers, and leaves every cell at the Vt that synthesis gave it
+export SKIP_VT_SWAP = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -9,16 +9,18 @@ import os
 # Kit geometry, in um
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-TAP_AREA = 0.0729
+TAP_AREA = 0.108 * ROW_HEIGHT
 TAP_PITCH = 25.0
 
 # Growth of cell area from the synthesized netlist to the routed tile. The
-# layout share, taps aside, is the 4.8% that the first routed tile measured.
+# layout share, taps aside, is the 7% that the routed tile measured with
+# every cell kept at its synthesized Vt.
 SCAN_GROWTH_PER_FLOP = 0.0729
-LAYOUT_GROWTH = 0.05
+LAYOUT_GROWTH = 0.07
 
-# Routed utilization and shape
-TARGET_UTILIZATION = 0.68
+# Aim half a point under the 68% limit, so that a run whose repair adds a
+# little more area still passes
+TARGET_UTILIZATION = 0.675
 WIDTH_PER_HEIGHT = 1.0
 MARGIN_ROWS = 2
 
@@ -40,10 +42,12 @@ def main():
     scan_area = figures["flops"] * SCAN_GROWTH_PER_FLOP
     logic_area = (figures["area_um2"] + scan_area) * (1 + LAYOUT_GROWTH)
 
-    # Size the core so that the routed cells and taps fill it to the target
+    # Size the core so that the routed cells and taps fill it to the target.
+    # Every row has an end cap at each end, and the taps alternate between
+    # rows, so a row holds one tap every two pitches.
     core_area = logic_area / TARGET_UTILIZATION
     height = math.sqrt(core_area / WIDTH_PER_HEIGHT)
-    taps = 2 * height / ROW_HEIGHT * (height * WIDTH_PER_HEIGHT / TAP_PITCH + 2)
+    taps = height / ROW_HEIGHT * (height * WIDTH_PER_HEIGHT / (2 * TAP_PITCH) + 2)
     core_area = (logic_area + taps * TAP_AREA) / TARGET_UTILIZATION
     core_height = snap(math.sqrt(core_area / WIDTH_PER_HEIGHT), 2 * ROW_HEIGHT)
     core_width = snap(core_area / core_height, SITE_WIDTH)
