@@ -1,0 +1,6 @@
+# Router settings of the layout tool
+
+# Turn off the noise cures of repair_design, which buffer every net into a hardened block or over one. No sign-off
+# limit asks for them, and at the top they added 31,694 buffers in the spine after global routing and overflowed it.
+# The setting is kept in the database, so that later stages keep it.
+set_signoff_parts -noise_cures 0
