@@ -14,6 +14,15 @@ sdc = ["flow/constraints/shell_tile_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shell_tile_shift.sdc"]
 
+# The top's memories, for the bench that tests the tile where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
 # Scan chains are stitched after placement; the RTL ties the outputs low
 [[inserted]]
 hold = { scan_en = 0 }

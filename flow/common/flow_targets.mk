@@ -13,6 +13,7 @@ write-def:
 do-views:
 	CORNERS=slow VIEW_CORNER=slow $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl
 	CORNERS=fast VIEW_CORNER=fast $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl
+	CORNERS=typical VIEW_CORNER=typical $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl
 
 .PHONY: do-picture
 do-picture:

@@ -74,6 +74,17 @@ def main():
     root = os.path.realpath(args.root)
     digest = hashlib.sha256()
 
+    # The build folder may be a link out of the checkout, and views of other
+    # levels live there, so count it as part of the project
+    build = os.path.realpath(os.path.join(root, "build"))
+    places = [(root, ""), (build, "build")]
+
+    def project_name(real):
+        for folder, prefix in places:
+            if real.startswith(folder + os.sep):
+                return os.path.join(prefix, os.path.relpath(real, folder))
+        return None
+
     # Chain to the stage before
     if args.previous:
         with open(args.previous) as handle:
@@ -94,12 +105,13 @@ def main():
         if not os.path.isfile(path):
             continue
         real = os.path.realpath(path)
-        if real in seen or not real.startswith(root + os.sep):
+        name = project_name(real)
+        if real in seen or name is None:
             continue
         seen.add(real)
         with open(real, "rb") as handle:
             content = handle.read()
-        digest.update(os.path.relpath(real, root).encode())
+        digest.update(name.encode())
         digest.update(hashlib.sha256(content).digest())
         if real.endswith(SCRIPT_SUFFIXES):
             text = content.decode(errors="replace")
@@ -112,7 +124,7 @@ def main():
 
     print(digest.hexdigest())
     for path in sorted(seen):
-        print(f"  {os.path.relpath(path, root)}", file=sys.stderr)
+        print(f"  {project_name(path)}", file=sys.stderr)
 
 
 if __name__ == "__main__":

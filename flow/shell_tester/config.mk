@@ -19,10 +19,14 @@ SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 TILE_VIEWS ?= $(CURDIR)/build/flow/shell_tile/results/asap7/shell_tile/base/views
 TILE_SLOW_LIB = $(wildcard $(TILE_VIEWS)/shell_tile_slow.lib)
 TILE_FAST_LIB = $(wildcard $(TILE_VIEWS)/shell_tile_fast.lib)
+TILE_GDS ?= $(TILE_VIEWS)/../6_final.gds
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/shell_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
+TILE_TYPICAL_LIB = $(wildcard $(TILE_VIEWS)/shell_tile_typical.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_TYPICAL_LIB)
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Floorplan: outline, macro places and pin regions from the generator
 -include $(WORK_HOME)/floorplan.mk
@@ -40,13 +44,14 @@ export IO_PLACER_V = M5 M7
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
-# Placement: the top's three core chains and its ring chain are stitched after global placement, and setup is
-# repaired after detailed placement
+# Placement: the top's three core chains and its ring chain are stitched and the port buffers kept after global
+# placement, and setup is repaired after detailed placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_after.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16 clk 17 clk 18 clk 19 ring_clk
 

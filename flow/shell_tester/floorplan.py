@@ -23,12 +23,16 @@ MACRO_HALO = 2.0
 SIDE_STRIP_MIN = 20.0
 
 # Rows above and below the SRAMs hold the spine register and each tile's crossbar output register, next to the
-# tile's input edge
-SPINE_BAND = 15.0
+# tile's input edge. Over the SRAMs only M6 runs east-west, so the bands also carry most of the crossbar's 1,024
+# bank bits, the fill data and the spine copies, which cross the whole spine. The south band is the taller, because
+# every SRAM's read port lies at its south end.
+NORTH_BAND = 20.0
+SOUTH_BAND = 26.0
 
 # Macros
 TILE_MASTER = "shell_tile"
-TILE_LEF = "build/flow/shell_tile/results/asap7/shell_tile/base/views/shell_tile.lef"
+TILE_VIEWS = os.environ.get("TILE_VIEWS", "build/flow/shell_tile/results/asap7/shell_tile/base/views")
+TILE_LEF = os.path.join(TILE_VIEWS, "shell_tile.lef")
 PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 BANK_MASTER = "fakeram_256x128"
 RAY_MASTER = "fakeram7_64x256"
@@ -162,7 +166,7 @@ def plan(tile_size, bank_size, ray_size):
     # Stack the rows: tiles, spine band, SRAMs, spine band, tiles
     tile_width, tile_height = tile_size
     bank_width, bank_height = bank_size
-    core_height = 2 * tile_height + 2 * SPINE_BAND + bank_height
+    core_height = 2 * tile_height + SOUTH_BAND + bank_height + NORTH_BAND
     die_height = snap_up(core_height + 2 * CORE_MARGIN, MACRO_Y_GRID)
 
     # Take the width from the aspect ratio and give what the tile columns leave to the side strips
@@ -179,6 +183,7 @@ def plan(tile_size, bank_size, ray_size):
     columns_left = snap(core[0] + strip, MACRO_X_GRID)
     spine_bottom = core[1] + tile_height
     spine_top = core[3] - tile_height
+    spare = spine_top - spine_bottom - SOUTH_BAND - bank_height - NORTH_BAND
 
     # Spread the SRAM groups evenly under the tile columns
     pair_width = 2 * bank_width + SRAM_CHANNEL
@@ -195,7 +200,7 @@ def plan(tile_size, bank_size, ray_size):
         "column_pitch": column_pitch,
         "channel": column_pitch - tile_width,
         "spine": (spine_bottom, spine_top),
-        "sram_bottom": spine_bottom + (spine_top - spine_bottom - bank_height) / 2,
+        "sram_bottom": spine_bottom + SOUTH_BAND + spare / 2,
         "gap": gap,
     }
 
@@ -326,9 +331,9 @@ def main():
         found, _ = read_lef(Path(args.platform) / "lef" / f"{name}.lef", {name})
         masters.update(found)
     if Path(args.tile_lef).exists():
-        found, pins = read_lef(args.tile_lef, {TILE_MASTER})
+        found, tile_pins = read_lef(args.tile_lef, {TILE_MASTER})
         masters.update(found)
-        input_edge, result_edge = tile_edges(pins.get(TILE_MASTER, []), masters[TILE_MASTER])
+        input_edge, result_edge = tile_edges(tile_pins.get(TILE_MASTER, []), masters[TILE_MASTER])
     else:
         masters[TILE_MASTER] = TILE_SIZE_PLANNED
         input_edge, result_edge = "south", "east"
