@@ -116,3 +116,5 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/checks.mk
+include flow/ci.mk
+include flow/handoff.mk

@@ -1,0 +1,43 @@
+# Continuous integration
+
+SIGNOFF_JOBS ?= 8
+CI_OUT := build/signoff
+CI_LEVELS := shell_tile shell_tester
+placed_def = build/flow/$(1)/results/asap7/$(1)/base/3_place.def
+
+.PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks
+
+ci: ci-tools ci-model ci-function ci-flow ci-early ci-checks
+	@echo "ci: every step passed"
+
+# Check that every command the steps call is installed
+ci-tools:
+	python3 scripts/check_commands.py make python3 verilator signoff klayout $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE)
+
+# Reference model and its committed vectors
+ci-model:
+	python3 -m unittest discover -s model
+	python3 model/gen_vectors.py --check
+
+# Lock, design, testbench and mutants at each level
+ci-function:
+	signoff run signoff/shell_tester.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_function
+	signoff run signoff/shell_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tile_function
+
+# Full-size flow of each level through detailed routing
+ci-flow:
+	$(MAKE) --no-print-directory finish LEVEL=shell_tile
+	$(MAKE) --no-print-directory timing LEVEL=shell_tile REPORT_STAGE=6_final
+	$(MAKE) --no-print-directory views LEVEL=shell_tile
+	$(MAKE) --no-print-directory finish LEVEL=shell_tester
+	$(MAKE) --no-print-directory timing LEVEL=shell_tester REPORT_STAGE=6_final
+	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) &&) true
+
+# Constraints and taps of each placed level
+ci-early:
+	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --early $(call placed_def,$(level)) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_early &&) true
+
+# Floorplan and scan targets, and equivalence of the last netlists
+ci-checks:
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) &&) true
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) &&) true
