@@ -1,0 +1,163 @@
+Floorplan, power and clocking
+=============================
+
+The shell tester is a rectangle of 470.0 by 313.2 um (1.50:1), long side
+east-west. Eight copies of the hardened tile stand in two rows of four, and
+the spine between the rows holds the eleven SRAMs and the top's datapath, so
+that the broadcast and the crossbar never cross a tile. The north row is
+placed R0 and the south row MX, so every tile's input edge faces the spine.
+Requests enter on the west edge and results leave on the east edge. The
+scripts that draw all of this are ``flow/shell_tile/floorplan.py`` and
+``flow/shell_tester/floorplan.py``. They find the tiles and SRAMs in the
+netlist by their masters and take every size from the LEF views, so the
+figures below follow the design when it changes.
+
+::
+
+                   north: clk, resets, ring, scan
+   +------+--------+--+--------+--+--------+--+--------+------+
+   |      |  T0    |  |  T1    |  |  T2    |  |  T3    |      |
+   |input |--------+--+--------+--+--------+--+--------+result|
+   |stage | H0 H1  H2 H3   ray   hdr0 hdr1  H4 H5  H6 H7 |edge |
+   |      |--------+--+--------+--+--------+--+--------+      |
+   |      |  T4    |  |  T5    |  |  T6    |  |  T7    |      |
+   +------+--------+--+--------+--+--------+--+--------+------+
+   west: rays, pairs, fills                    east: results
+
+Tile
+----
+
+The tile's outline is derived from its synthesized netlist so that the
+routed tile sits at the 68% utilization of the requirements:
+
+======================================  ===================================
+Term                                    Value (current netlist)
+======================================  ===================================
+synthesized cell area A                 4,515 um2, 4,574 flops
+scan growth, 0.073 um2 a flop           334 um2
+layout growth g (tree, repair, hold)    7%, as the routed tile measured
+taps                                    about 1,160 of 0.029 um2
+target utilization                      67.5%
+core                                    (A + scan) (1 + g) + taps, over 0.675
+======================================  ===================================
+
+The core is square and snapped to the row and site grid, with two rows of
+margin for the pins. This gives a die of 89.05 by 89.10 um. The routed tile
+came to 68% (run record 05). The plan's 71 by 71 um assumed 3,400 um2 of
+cells; the frame engine's three 25 by 25 bit multipliers alone take about
+14,900 cells, so the measured tile is larger.
+
+The tile's pins are placed by ``flow/shell_tile/pins.tcl``:
+
+=================================  ===========  ==============================
+Pins                               Edge         Layers
+=================================  ===========  ==============================
+dsp_*, lane_enable, hgt_*          south        M3, M5 (574 pins)
+clk, rst_n                         south, at    M3, M5
+                                   the middle
+res_*                              east         M2, M4
+scan_*                             north        M3, M5
+=================================  ===========  ==============================
+
+The tile routes on M1 to M5. Its supply follows the rows on M1 and M2, and
+straps on M5 at a 5.4 um pitch are the block's supply pins, which the top
+joins from above.
+
+Port budgets of the tile
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every tile input goes into a register right behind the pin, and every
+output comes from one. The top registers each signal that it sends to a tile
+and each one that it receives. Of the 680 ps period, 480 ps are given to the
+outside of the tile, for the top's register, its wires and repeaters across
+up to 100 um of spine or, for results, east over up to three tiles. The
+remaining 200 ps cover the tile's edge buffer, a short wire and the setup or
+clock-to-output of its port register, plus the 34 ps of allowed port
+register skew. The least input delay is 25 ps, the clock-to-output of the
+top's launching register at FF after the early derate. Both count from the
+mean clock arrival, as the top's budgets do.
+
+Top
+---
+
+The die's height is the sum of two tile rows, the spine bands and the
+SRAMs, and its width follows from the 1.5:1 outline:
+
+==============================  ==========  ====================================
+Term                            Value       Reason
+==============================  ==========  ====================================
+tile rows                       2 x 89.1    the tile's outline
+south spine band                26 um       every SRAM's read port faces south,
+                                            and the crossbar's 1,024 bank bits,
+                                            the fill data and the spine copies
+                                            cross the spine in the bands
+SRAMs                           84 um       fakeram_256x128 stood upright
+north spine band                20 um
+core margin                     2.16 um     one macro grid step
+die                             470.0 x     height from the rows, width from
+                                313.2 um    the 1.5:1 outline
+tile column pitch               100.66 um   tile width plus the channel
+channel between tiles           11.6 um     at most 12 um, on the macro grid
+side strips                     37 um       input stage west, result edge east
+==============================  ==========  ====================================
+
+The SRAMs stand in facing pairs (one MY, one R0) with their pin edges toward
+a shared logic channel of 10.1 um, which holds their write data and hold
+buffers. Height banks 0 to 3 sit in the west half and 4 to 7 in the east
+half. The ray buffer and the two header banks sit in the middle of the
+spine, because the spine register that they feed must reach all eight
+tiles; at the west end, next to the input stage, setup repair left -126 ps
+(run record 03). Each column of two tiles has its own copy of the spine
+register.
+
+The top routes signals on M2 to M7. The result buses run east over the tiles
+of their own row on M6 and M7.
+
+Pins
+^^^^
+
+======================================  =========  ========
+Ports                                   Edge       Layers
+======================================  =========  ========
+ray_*, pair_*, fill_*                   west       M4, M6
+res_*                                   east       M4, M6
+clk, rst_n, ring_*, scan_*              north      M5, M7
+======================================  =========  ========
+
+The pin order on every edge is written by ``make check-figures`` to
+``build/checks/LEVEL/pin_order.txt`` and is part of the hand-off.
+
+Power grid and static drop
+--------------------------
+
+The static-drop limit of 3% per rail is shared between the levels, because
+their drops add: 1% inside the tile and 2% at the top. Each SRAM is taken at
+3.5 mW, read every cycle.
+
+===========  ===========================================================
+Layer        Top grid
+===========  ===========================================================
+M1, M2       rails along the rows
+M5           straps at 10.8 um, and at 2.16 um over the SRAMs, joined to
+             their M4 pins
+M8, M9       straps of 1.6 um at a 5.4 um pitch
+vias         M5 to M8 stacks two cuts tall in the core and over the SRAMs,
+             four cuts tall onto the tiles' M5 straps
+===========  ===========================================================
+
+Supply bumps stand on a 54 um pitch for each rail, VDD and VSS alternating
+along each row, each a 16 um pad over one M9 strap of its own net. The
+sign-off configuration names them as the feed points of the drop analysis.
+
+Clocks
+------
+
+``clk`` enters each tile at the middle of its spine edge. The tile's tree is
+built with a skew bound of 30 ps and clock wires on M5, and its root clock
+gate stays where placement put it; the mean insertion is about 240 ps at SS.
+Every register at a tile port lies within 9 ps of the mean arrival. At the
+top, the tree is balanced against the tiles' insertion delay that their
+timing views give. The SRAMs' clock pins are taken off the macro tree before
+the tree is built and each gets its own buffer beside a leaf buffer of the
+register tree, because two SRAM pins on one leaf gave 163 ps of clock slew and
+76 ps of port skew.
