@@ -95,10 +95,11 @@ VIEW_NEEDS = $(word $(firstword $(subst _, ,$(VIEW_STAGE))),synth floorplan plac
 views: $(VIEW_NEEDS)
 	$(FLOW) do-views VIEW_STAGE=$(VIEW_STAGE)
 
-# Picture of the placed layout
+# Picture of the placed layout, in um a pixel
+PICTURE_RESOLUTION ?= 0.1
 picture: place
 	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/3_place.def \
-		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=0.1
+		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
 
 # Timing of a saved stage, with failing endpoints split by unit
 REPORT_STAGE ?= 3_place

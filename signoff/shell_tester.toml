@@ -84,6 +84,9 @@ modes = ["func"]
 
 [power]
 workload = "test=workload"
+# Take the sustained window that the workload run marks, not the frame loading
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Supply bumps on a 54 um pitch for each rail in both directions. Along each row VDD and VSS bumps alternate, and each
 # bump is a 16 um pad over one M9 strap of its own net, fed at three points along the strap. The M9 straps of VDD lie

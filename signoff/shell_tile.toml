@@ -32,6 +32,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+# Take the sustained window that the workload run marks, not the frame loading
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Tile port budgets, derived from the top's: 480 ps outside the tile, the rest
 # inside, counted from the mean clock arrival; every input is launched no

@@ -17,7 +17,7 @@ do-views:
 
 .PHONY: do-picture
 do-picture:
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(COMMON_DIR)/save_picture.tcl
+	python3 $(COMMON_DIR)/picture.py --def $(PICTURE_DEF) --png $(PICTURE_FILE) --resolution $(PICTURE_RESOLUTION)
 
 .PHONY: do-timing
 do-timing:

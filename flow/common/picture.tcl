@@ -1,8 +1,8 @@
-# Shell tester layout picture
+# Layout picture
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+    read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
