@@ -119,3 +119,4 @@ clean:
 include flow/checks.mk
 include flow/ci.mk
 include flow/handoff.mk
+include flow/signoff.mk

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of a level that decided something. Slack is the worst
+at SS (setup) and FF (hold) after the stage reached, in ps; overflow is the
+global router's tracks over capacity; DRC is the detailed router's count;
+area is the standard-cell area in um2. The record of each run is the file
+named in the first column.
+
+========================  ============  ===========  ======  ======  ======  ========  ====  ======
+Record                    Level         Stage        WNS     TNS     Hold    Overflow  DRC   Area
+========================  ============  ===========  ======  ======  ======  ========  ====  ======
+01-first-synthesis        both          synthesis    met     0                               4,474
+02-tile-first-route       shell_tile    routed       -130.5  -300.8  -1.7    0         0     5,099
+03-top-first-place        shell_tester  clock tree   -4.2            +9.4                    4,907
+03-top-first-place        shell_tester  clock tree   +13.5                                   (RTL fixed)
+05-tile-closure           shell_tile    routed       +18.8   0       +8.9    0         0     5,204
+04-top-route, run 1       shell_tester  global rt.                           54,444
+04-top-route, run 6       shell_tester  routed       +29.9   0       +6.6    382       0     7,053
+========================  ============  ===========  ======  ======  ======  ========  ====  ======
+
+The tile's first routed figure of -82.4 ps came from a report without
+extracted wires; the row gives the wired figure, -130.5 ps. Rows 05 and
+04 (run 6) are the sign-off command's slack on the routed databases.
