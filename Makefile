@@ -110,8 +110,15 @@ timing:
 # Floorplan and scan targets, on the placed design unless told another stage
 CHECK_STAGE ?= 3_place
 check-floorplan: place
+ifeq ($(LEVEL),shell_tester)
+	python3 flow/shell_tester/check_floorplan.py --def $(RESULTS)/$(CHECK_STAGE).def \
+		--lef build/flow/shell_tile/results/asap7/shell_tile/base/views/shell_tile.lef \
+		$(foreach lib,$(SYNTH_MACRO_LIBS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(lib))).lef) \
+		--variables $(STAMPS)/place.variables
+else
 	python3 scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS) \
 		--stage $(CHECK_STAGE) --variables $(STAMPS)/place.variables
+endif
 
 clean:
 	rm -rf $(BUILD)

@@ -168,7 +168,8 @@ def main():
 
     # Routing layers of the flow
     if args.variables:
-        settings = dict(line.split("=", 1) for line in Path(args.variables).read_text().splitlines() if "=" in line)
+        pairs = (line.split("=", 1) for line in Path(args.variables).read_text().splitlines() if "=" in line)
+        settings = {name.strip(): value for name, value in pairs}
         check(settings.get("MAX_ROUTING_LAYER", "").strip() == "M7", "signals route up to M7")
 
     print(f"floorplan check: {len(failures)} failures")
