@@ -82,6 +82,59 @@ from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, asynchronous to both clocks"
 modes = ["func"]
 
+# Configuration, ring to core: request and acknowledge levels, each through
+# a two-stage synchronizer that the receiving domain's internal reset clears,
+# with the core's own request after its reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_ring.config_request"]
+to = ["u_config_port.u_request_sync.stages"]
+gated_by = ["u_core_reset.rst_n"]
+reason = "the ring's request level of the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_port.acknowledge"]
+to = ["u_control_ring.u_acknowledge_sync.stages"]
+gated_by = ["u_ring_reset.rst_n"]
+reason = "the core's acknowledge level of the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_port.core_request"]
+to = ["u_control_ring.u_core_request_sync.stages"]
+gated_by = ["u_ring_reset.rst_n"]
+reason = "the core's request for a transfer after its own reset"
+
+# The ring holds the settings stable from its request until it sees the
+# acknowledge, and the core takes them on its synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_ring.config_lane_enable", "u_control_ring.config_default_level"]
+to = ["u_config_port.lane_enable", "u_config_port.default_level"]
+reason = "held settings, taken when the synchronized request rises"
+
+# Counter snapshots, core to ring, in the same manner
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_counters.snapshot_request"]
+to = ["u_control_ring.u_snapshot_request_sync.stages"]
+gated_by = ["u_ring_reset.rst_n"]
+reason = "the core's request level of the snapshot handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_ring.snapshot_acknowledge"]
+to = ["u_event_counters.u_acknowledge_sync.stages"]
+gated_by = ["u_core_reset.rst_n"]
+reason = "the ring's acknowledge level of the snapshot handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_counters.g_snapshot[*].high", "u_event_counters.g_snapshot[*].low"]
+to = ["u_control_ring.snapshot_copy"]
+reason = "held counter snapshots, copied when the synchronized request rises"
+
 [power]
 workload = "test=workload"
 # Take the sustained window that the workload run marks, not the frame loading
