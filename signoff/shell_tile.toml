@@ -37,11 +37,16 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
 # Tile port budgets, derived from the top's: 480 ps outside the tile, the rest
-# inside, counted from the mean clock arrival; every input is launched no
-# sooner than 25 ps after the edge by a register of the top
+# inside, counted from the mean clock arrival. The dispatch, height and reset
+# inputs are launched no sooner than 25 ps after the edge by registers of the
+# top; the scan inputs come straight from the top's ports.
 [[timing.port]]
-name = ["dsp_*", "lane_enable*", "hgt_*", "rst_n", "scan_en", "scan_in*"]
+name = ["dsp_*", "lane_enable*", "hgt_*", "rst_n"]
 input_ns = [0.025, 0.480]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["res_*", "scan_out*"]

@@ -23,8 +23,9 @@ set outside [at_mean_arrival clk]
 # top's wires and repeaters and 200 ps inside for the edge buffer and register.
 set outside_ps 480
 
-# Every input is launched by a register of the top, whose clock-to-output at
-# FF is at least 27 ps after the early derate, so no input changes sooner.
+# The dispatch, height and reset inputs are launched by registers of the
+# top, whose clock-to-output at FF is at least 27 ps after the early derate,
+# so none of them changes sooner.
 set inside_min_ps 25
 
 # Dispatch bus and lane enables from the top's spine register
@@ -43,8 +44,10 @@ set_input_delay {*}$outside -min $inside_min_ps [get_ports rst_n]
 set_output_delay {*}$outside -max $outside_ps [get_ports res_*]
 set_output_delay {*}$outside -min 0 [get_ports res_*]
 
-# Scan ports, wired straight through the top
+# Scan ports, wired straight through the top from its own ports. No register
+# launches them, so they take no minimum delay; with 25 ps, flat timing at FF
+# missed hold by 4 ps from the top's scan_in to a tile's first scan flop.
 set_input_delay {*}$outside -max $outside_ps [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min $inside_min_ps [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $outside_ps [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
