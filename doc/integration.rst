@@ -7,6 +7,10 @@ unit, one for each ray unit. This page lists what you receive and what the
 macro expects of its surroundings. The ports and their behaviour are in the
 interface description (``doc/interface.rst``).
 
+The RTL was frozen at commit b1d8831, after the first full pass of both
+levels. Later RTL changes carry the report, review or failing test that asks
+for them in their commit.
+
 Views
 -----
 
