@@ -14,17 +14,17 @@ First review
 Case    Failing case                                          Severity  Fix                                                 Test or run
 ======  ====================================================  ========  ==================================================  ===========================================
 R1      Clock gates block the synchronous reset. No tile      high      Every gate is forced open while reset is asserted.  Four-state reset simulation (no control
-        holds a pair at power-up or after a mid-traffic                 A valid bit is never behind its own gate, and a     output unknown after reset with no traffic).
-        reset, so every root gate is closed, tile registers             tile's root gate closes only after its output       Bench ``core_reset``: no stale beat after a
-        never see the reset and res_valid stays unknown.                valid has cleared.                                  reset in mid-traffic.
+        holds a pair at power-up or after a mid-traffic                 A valid bit is never behind its own gate, and a     output unknown after reset with no traffic,
+        reset, so every root gate is closed, tile registers             tile's root gate closes only after its output       ``make check-reset``). Bench ``core_reset``: no
+        never see the reset and res_valid stays unknown.                valid has cleared.                                  stale beat after a reset in mid-traffic.
 R2      Sending only present beats gives level-1 and          high      Every pair sends all 64/L beats in rotation         Bench ``levels``: latency of every pair at
         level-2 pairs a latency that depends on the                     order, with the empty code in absent lanes and no   levels 1, 2 and 3. The latency goal of the
         rotation phase (27 to 34 cycles at L = 8).                      bank read for an absent group.                      limits.
 R3      A height rate whose rounded interval touches zero     high      A rate interval below one height quantum or         Model tests (grazing cases and the exact
         (exact rate 3, rounded to [0, 1]) marks a ray that              containing zero takes the level case: whole          rational property test). Bench ``special``.
         crosses the slab empty.                                         segment if the slab meets the height range.
-R4      An output budget of 305 ps leaves about 340 ps        medium    Budgets count from the mean clock arrival, port     Sign-off timing at every corner. Port-skew
-        inside, and a port register clocked far from the                registers sit within 34 ps of it and drive their    figures of the sign-off run.
+R4      An output budget of 305 ps leaves about 340 ps        medium    Budgets count from the mean clock arrival, port     Sign-off slack and clocks (port register
+        inside, and a port register clocked far from the                registers sit within 34 ps of it and drive their    skew) at every corner, at both levels.
         mean arrival loses that margin.                                 ports through at most one buffer.
 R5      One base index a tile in the scheduler, and one       medium    The height-read schedule is fed by a delay line     Bench ``workload``: full rate, a different
         input register a tile, mix up the up to four pairs              matched to the read offset, and the pair context    base triangle for every pair, every beat
@@ -40,8 +40,9 @@ R7      After a core reset alone the core's configuration     medium    pair_rea
 R8      A ring update in mid-pair changes some of a pair's    medium    Lane enables and the default level are taken into   Bench ``ring``: an update during traffic,
         groups but not others.                                          the pair at acceptance.                             each pair matching exactly one setting.
 R9      A rejected pair on a disabled lane had two rules.     medium    The reject takes precedence.                        Model test and bench ``special``.
-R10     A tile sized at 68% from the synthesized netlist      medium    The outline is derived from the area after scan     The floorplan check on the routed tile.
-        grows past 68% with scan flops, the clock tree and              replacement plus the growth that the first placed
+R10     A tile sized at 68% from the synthesized netlist      medium    The outline is derived from the area after scan     ``make check-figures`` and sign-off
+
+        grows past 68% with scan flops, the clock tree and              replacement plus the growth that the first placed   placement on the routed tile (67.6%).
         repair cells.                                                   run measures.
 R11     The latency table and the unit list disagreed on      medium    One spine register stage, then the tile input       Bench latency check against the
         the broadcast stages, a cycle apart.                            register. The specification states the count.       specification's count (every run).

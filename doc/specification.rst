@@ -194,7 +194,7 @@ Reciprocal
 ^^^^^^^^^^
 
 For a rising or falling pair, the larger and smaller magnitudes are
-Dbig = max(|Dlo|, |Dhi|) and Dsmall = min(|Dlo|, |Dhi|), both at least 2^16.
+Dbig = max(abs(Dlo), abs(Dhi)) and Dsmall = min(abs(Dlo), abs(Dhi)), both at least 2^16.
 
 * eb = bitlen(Dbig) - 12 and es = bitlen(Dsmall) - 12, each at least 5
 * mup = cl(Dbig, eb), in [2^11, 2^12]
