@@ -1,6 +1,6 @@
 # Continuous integration
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 CI_OUT := build/signoff
 CI_LEVELS := shell_tile shell_tester
 placed_def = build/flow/$(1)/results/asap7/$(1)/base/3_place.def

@@ -79,20 +79,25 @@ set_output_delay {*}$ring_reference -max $ring_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[19]}]
 
 # Scan enable
-# Leave scan_en free in this mode, so that the flow times the shift paths and repairs their hold.
 set_input_delay {*}$core_reference -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
-# Give scan_en and the core chains seven core periods. They carry data only around a shift, whose clock of 5 ns is
-# timed in the shift mode, and the tiles' own constraints allow scan_en the same.
-set_multicycle_path -setup 7 -from [get_ports [concat scan_en $core_scan_inputs]]
-set_multicycle_path -hold 6 -from [get_ports [concat scan_en $core_scan_inputs]]
-set_multicycle_path -setup 7 -to [get_ports $core_scan_outputs]
-set_multicycle_path -hold 6 -to [get_ports $core_scan_outputs]
+# The layout flow sets scan_en_free, so that repair also builds and times the
+# scan enable's tree.
+if {![info exists scan_en_free]} {
+  # Hold scan_en low, because the tester shifts only in shift mode
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Give scan_en seven core periods in the flow, because it only switches
+  # around a shift, where the clock period is 5 ns. The tiles' flow allows it
+  # the same. Sign-off holds scan_en by case analysis instead.
+  set_multicycle_path -setup 7 -from [get_ports scan_en]
+  set_multicycle_path -hold 6 -from [get_ports scan_en]
 
-# scan_en also reaches the ring's flops, where the crossing bound below would hold it to one core period. Give it
-# the same seven core periods there.
-set_max_delay [expr {7 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+  # scan_en also reaches the ring's flops, where the crossing bound below
+  # would hold it to one core period
+  set_max_delay [expr {7 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # Core reset
 # rst_n is asynchronous to clk and enters a three-stage synchronizer. Bound its wire to one core period, so that the
