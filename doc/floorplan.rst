@@ -131,23 +131,48 @@ Power grid and static drop
 --------------------------
 
 The static-drop limit of 3% per rail is shared between the levels, because
-their drops add: 1% inside the tile and 2% at the top. Each SRAM is taken at
-3.5 mW, read every cycle.
+their drops add: 1% inside the tile and 2% at the top, which is 14 mV of the
+0.7 V supply. The top draws about 325 mW at TT. The eight tiles take 179 mW
+of it (22.35 mW each, from the tile's own run), the SRAMs 38.5 mW (3.5 mW
+each, read every cycle) and the top's own cells the rest, so the die carries
+about 2.2 W/mm2, or 3.2 A/mm2 on each rail.
 
 ===========  ===========================================================
 Layer        Top grid
 ===========  ===========================================================
 M1, M2       rails along the rows
-M5           straps at 10.8 um, and at 2.16 um over the SRAMs, joined to
-             their M4 pins
-M8, M9       straps of 1.6 um at a 5.4 um pitch
-vias         M5 to M8 stacks two cuts tall in the core and over the SRAMs,
-             four cuts tall onto the tiles' M5 straps
+M5           straps 0.216 um wide at a 5.4 um pitch, and 0.12 um wide at
+             2.16 um over the SRAMs, joined to their M4 pins
+M8           straps 0.8 um wide at a 2.7 um pitch
+M9           straps 1.6 um wide at a 5.4 um pitch, the block's supply pins
+vias         M5 to M8 stacks two cuts tall in the core (two cuts wide) and
+             over the SRAMs (one wide), six cuts tall onto the tiles' M5
+             straps
 ===========  ===========================================================
 
-Supply bumps stand on a 54 um pitch for each rail, VDD and VSS alternating
-along each row, each a 16 um pad over one M9 strap of its own net. The
-sign-off configuration names them as the feed points of the drop analysis.
+The M8 and M9 straps of each rail cover 30% of their layer, so each rail's
+mesh has about 1.4 ohm a square in either direction. Most of the drop lies
+below the mesh, in the stacks from M8 to M5, along M5 and in the rails. The
+M8 straps are half the width of the M9 straps at half their pitch, which
+keeps the mesh's resistance and doubles the number of stacks to M5. A core
+stack stays two cuts tall, because each stack closes the M6 tracks that it
+stands on and M6 carries the spine's east-west buses. The wider M5 straps
+take a second column of cuts instead, and they are 5.4 um apart so that
+every row stub between two SRAM pairs (16 um long) is fed near both of its
+ends. Over the tiles M6 carries only the result buses, so the stacks onto
+the tiles' 0.12 um M5 pins are six cuts tall. The tiles' current reaches the
+top through those pins alone, and sign-off's analysis draws it from the
+middle of each tile.
+
+Supply bumps stand in rows 27 um apart, VDD and VSS alternating along each
+row and swapping places from one row to the next. Each bump is a 16 um pad
+inside the die that joins the three M9 straps of its own net under it, and
+the sign-off configuration names those straps under each pad as the feed
+points of the drop analysis. The integration notes give the bump centres.
+With rows 54 um apart the same grid read 1.97% on VDD, too close to the limit
+to hold once the top's netlist changes. With this grid and bump plan
+sign-off reads a static drop of 1.58% (11.1 mV) on VDD and 1.46% (10.2 mV)
+on VSS at TT, both worst at a tile.
 
 Clocks
 ------

@@ -74,11 +74,33 @@ input port to an output port.
 Power
 -----
 
-The macro's supply pins are VDD and VSS on M9. Feed them from bumps on a
-pitch of 54 um or less for each rail, as the drop analysis assumed; the top's
-share of the static drop is 2% and the tile's 1%. Each SRAM draws 3.5 mW when
-read every cycle. Standard-cell power at TT for the testbench's sustained,
-idle and partial-load runs is in the README's table of results.
+The macro's supply pins are VDD and VSS on M9, in straps 1.6 um wide at a
+5.4 um pitch for each net. The VDD straps lie at x = 6.86 + 5.4 n um and the
+VSS straps at x = 4.16 + 5.4 n um from the macro's origin, and both run the
+full height of the core.
+
+Feed the macro from a bump array with rows 27 um apart. VDD and VSS alternate
+along each row, 24.3 and 29.7 um apart, and swap places from one row to the
+next, so that the four nearest neighbours of every bump are of the other net.
+Each bump must be a pad of about 16 um that lies inside the macro and joins
+every M9 strap of its own net under it (three straps). The drop analysis
+assumed exactly this plan, with the bump centres below (y = 27 + 27 m um):
+
+==============  ===============================  ===============================
+Rows            VDD bump centres, x (um)         VSS bump centres, x (um)
+==============  ===============================  ===============================
+m = 0, 2 .. 10  12.26 + 54 k, k = 0 to 8         36.56 + 54 k, k = 0 to 7
+m = 1, 3 .. 9   33.86 + 54 k, k = 0 to 7         9.56 + 54 k, k = 0 to 8
+==============  ===============================  ===============================
+
+The rows are twice as dense as a plan with one bump per rail every 54 um in
+both directions, which gave 1.97% of static drop on VDD against the top's
+share of 2%. The bump spacing along a row is the same in both plans.
+
+The static-drop limit of 3% per rail is shared between the levels: 2% for
+the top's grid and 1% inside each tile. Each SRAM draws 3.5 mW when read
+every cycle. Standard-cell power at TT for the testbench's sustained, idle
+and partial-load runs is in the README's table of results.
 
 Scan
 ----
