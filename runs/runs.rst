@@ -17,8 +17,13 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 05-tile-closure           shell_tile    routed       +18.8   0       +8.9    0         0     5,204
 04-top-route, run 1       shell_tester  global rt.                           54,444
 04-top-route, run 6       shell_tester  routed       +29.9   0       +6.6    382       0     7,053
+06-top-static-drop        shell_tester  routed       +41.6   0       +9.2    481       0
+tile, scan inputs         shell_tile    routed       +14.2   0       +6.1    0         0     5,203
+final top                 shell_tester  routed       +23.0   0       +6.1    454       0
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
 extracted wires; the row gives the wired figure, -130.5 ps. Rows 05 and
-04 (run 6) are the sign-off command's slack on the routed databases.
+04 (run 6) and the tile row with scan inputs are the sign-off command's
+slack; the final top row is the flow's report, and the sign-off figures of
+the last runs are in runs/signoff.csv with excerpts in runs/signoff/.
