@@ -86,7 +86,9 @@ do-route:
 do-finish:
 	$(FLOW) do-finish
 
-gds: finish
+$(eval $(call layout_stage,gds,finish,final,6_final.gds,))
+
+do-gds:
 	$(FLOW) do-gds
 
 # Abstract views of a hardened level, from the final stage unless told an earlier one
@@ -94,6 +96,8 @@ VIEW_STAGE ?= 6_final
 VIEW_NEEDS = $(word $(firstword $(subst _, ,$(VIEW_STAGE))),synth floorplan place cts route finish)
 views: $(VIEW_NEEDS)
 	$(FLOW) do-views VIEW_STAGE=$(VIEW_STAGE)
+	$(MAKE) --no-print-directory gds
+	python3 flow/common/block_gds.py --gds $(RESULTS)/6_final.gds --top $(LEVEL) --out $(RESULTS)/views/$(LEVEL).gds
 
 # Picture of the placed layout, in um a pixel
 PICTURE_RESOLUTION ?= 0.1
