@@ -40,7 +40,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Scan ports, which the locked budgets leave out. The ring chain's ports take
 # the ring's half period. The core chains carry data only in shift mode,
 # where they take half the tester's period; in functional mode scan_en is
-# held low and they take no outside delay.
+# held low and they take 5% of the period outside.
 [[timing.port]]
 name = ["scan_in[19]", "scan_out[19]"]
 input_pct = [0.0, 50.0]
@@ -49,8 +49,8 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.034]
+output_ns = [0.0, 0.034]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -62,15 +62,15 @@ set_output_delay {*}$ring_reference -min 0 [get_ports ring_out]
 # Scan chains
 # Bits 0 to 15 pass straight through to the tiles and 16 to 18 are the top's core chains, all on clk. Bit 19 is the
 # ring chain. With scan_en held low the core chains carry no data, and the tester times them in shift mode, so in
-# this mode they take no outside delay. Chains 0 to 15 cross the die from the north edge to the far tiles, and at
-# half the period they missed by up to 282 ps on paths that never carry data here.
+# this mode they take only 5% of the period outside. Chains 0 to 15 cross the die from the north edge to the far
+# tiles, and at half the period they missed by up to 282 ps on paths that never carry data here.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 19} {incr bit} {
   lappend core_scan_inputs "scan_in\[$bit\]"
   lappend core_scan_outputs "scan_out\[$bit\]"
 }
-set core_scan_budget 0
+set core_scan_budget [expr {$core_period / 20}]
 set_input_delay {*}$core_reference -max $core_scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core_reference -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_reference -max $core_scan_budget [get_ports $core_scan_outputs]
