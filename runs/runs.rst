@@ -19,7 +19,7 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 04-top-route, run 6       shell_tester  routed       +29.9   0       +6.6    382       0     7,053
 06-top-static-drop        shell_tester  routed       +41.6   0       +9.2    481       0
 tile, scan inputs         shell_tile    routed       +14.2   0       +6.1    0         0     5,203
-top, whole sign-off run    shell_tester  routed       +35.1   0       +7.7    454       0     7,090
+top, whole sign-off run   shell_tester  routed       +35.1   0       +7.7    454       0     7,090
 final top                 shell_tester  routed       +15.6   0       +4.8    405       0     7,362
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
