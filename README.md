@@ -83,6 +83,11 @@ views and on the stated 3.5 mW, so they are estimates.
   engineers' unit benches, not in the project's testbench.
 - Metastability of the synchronizers is not simulated.
 
+### RTL freeze
+
+The RTL was frozen at commit b1d8831. Later RTL changes need a reason from a
+report, a review or a failing test, written in their commit.
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout through `.ci/run`, is:
@@ -90,7 +95,7 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench and mutant checks at both levels, the layout flow at full size
+bench, coverage and mutant checks at both levels, the layout flow at full size
 through detailed routing at both levels, the early sign-off checks on each
 placed design, the floorplan checks and the equivalence of each level's last
 netlist with the RTL. Other targets:
