@@ -2,10 +2,14 @@
 # Power ratios of the bench's idle and partial-load runs
 
 import argparse
+import hashlib
 import json
 import os
 import re
+import subprocess
 import sys
+import time
+from pathlib import Path
 
 from check_support import (CheckError, Netlist, block_instances, build_cell_models, pick_spef, power_session,
                            results_folder, run_check, run_tool, tail)
@@ -41,6 +45,60 @@ def bench_figures(log, run):
     if len(start) != 1:
         raise CheckError(f"run {run} printed {len(start)} window starts; see {log}")
     return int(start[0])
+
+
+def short_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()[:12]
+
+
+def gated_share(report, level, out, netlists):
+    # Take the gated-flop share from the figures check of the same netlists
+    record_path = Path(out) / level / "block_figures.json"
+    if not record_path.is_file():
+        raise CheckError(f"no gated-flop share for the table: {record_path} is missing; run make check-figures first")
+    record = json.loads(record_path.read_text())
+    figure = record.get("figures", {}).get("gated_flops")
+    if not figure or figure.get("value") is None:
+        raise CheckError(f"{record_path} holds no gated-flop share")
+    measured = sorted(str(Path(path)) for key, path in record.get("inputs", {}).items() if key.startswith("netlist "))
+    if measured != sorted(str(path) for path in netlists):
+        raise CheckError(f"{record_path} measured other netlists: {' '.join(measured)}")
+    newer = [str(path) for path in netlists if path.stat().st_mtime > record_path.stat().st_mtime]
+    if newer:
+        raise CheckError(f"{' '.join(newer)} changed after {record_path} was written; run make check-figures again")
+    return figure
+
+
+def write_table(report, level, out, power, shares, netlists, spefs):
+    # Name the commit and the databases, then list the figures for the hand-off
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise CheckError(f"the commit cannot be named: {error}")
+    gated = gated_share(report, level, out, netlists)
+    lines = [f"# Power ratios and gated-flop share of {level}",
+             f"# Measured {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())} at commit {commit}"
+             f"{' with local changes' if changed else ''}, on these databases:"]
+    for path in list(netlists) + sorted(set(spefs)):
+        written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
+        lines.append(f"#   {path}: sha256 {short_hash(path)}, written {written}")
+    lines += ["# Power is the standard-cell power at TT over each run's measurement window, on routed parasitics.",
+              "figure value unit limit"]
+    for run in power:
+        lines.append(f"cell_power_{run} {power[run] * 1000:.3f} mW -")
+    for run, share in shares.items():
+        lines.append(f"{run}_to_full_load {share} % <={LIMITS[run]}")
+    lines.append(f"gated_flops {gated['value']} % {gated['limit'].split(' of ')[0].replace(' ', '')}")
+    path = Path(out) / level / "power_figures.txt"
+    path.write_text("\n".join(lines) + "\n")
+    report.step(f"table written to {path}")
 
 
 def main():
@@ -147,11 +205,14 @@ def main():
         # Judge each run against the sustained workload
         if power.get(FULL_LOAD, 0.0) <= 0.0:
             raise CheckError("the workload run shows no power")
+        shares = {}
         for run, limit in LIMITS.items():
             if run not in power:
                 raise CheckError(f"no {run} run was measured")
             share = round(100.0 * power[run] / power[FULL_LOAD], 2)
+            shares[run] = share
             report.judge(f"{run}_to_full_load", share, share <= limit, f"<= {limit}", "%")
+        write_table(report, args.level, args.out, power, shares, netlists, [spef for _, spef in spefs])
 
     return run_check(args.level, "power_ratios", args.out, body)
 
