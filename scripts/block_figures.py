@@ -8,7 +8,8 @@ from pathlib import Path
 
 from check_floorplan import CheckFailed, read_def, read_lef_sizes
 from check_support import (CLOCK_GATE, CheckError, FLOP, INVERTING, Netlist, PASS_THROUGH, block_instances,
-                           cell_counts, pick_spef, results_folder, run_check, timing_session)
+                           cell_counts, results_folder, run_check)
+from clock_arrival import clock_session, final_parasitics, judge_clocks, name_run
 
 # Limits of each level. Pin sides follow the interface description of the top.
 LIMITS = {
@@ -190,17 +191,15 @@ def slvt_share(report, netlist, level, instances):
 
 def clock_tree(report, netlist, args, level, paths, instances, sdc):
     for corner in CORNERS:
-        spefs = [(level, pick_spef(report, level, results_folder(args.results, level), args.signoff, corner))]
+        spefs = [(level, final_parasitics(report, level, results_folder(args.results, level), args.signoff, corner))]
         for instance, cell in instances:
-            spefs.append((instance, pick_spef(report, cell, results_folder(args.results, cell), args.signoff, corner)))
+            spefs.append((instance, final_parasitics(report, cell, results_folder(args.results, cell), args.signoff,
+                                                     corner)))
+        if corner == CORNERS[0]:
+            name_run(report, list(paths) + sorted({str(spef) for _, spef in spefs}))
         log = report.work / f"clock_{corner}.log"
-        result = timing_session(report, netlist, level, paths, spefs, sdc, corner, log, args.timeout)
-        if not result["latency"]:
-            raise CheckError(f"no clock latency in {log}")
-        for clock, figures in result["latency"].items():
-            report.info(f"insertion_min_{clock}_{corner}", figures["min"], "ps")
-            report.info(f"insertion_max_{clock}_{corner}", figures["max"], "ps")
-            report.info(f"skew_{clock}_{corner}", figures["skew"], "ps")
+        judge_clocks(report, corner, *clock_session(report, netlist, level, paths, spefs, sdc, corner, log,
+                                                     args.timeout))
 
 
 def main():
@@ -260,7 +259,7 @@ def main():
             gated_flops(report, state["netlist"], args.level, state["instances"])
         group("cells", cells)
 
-        # Clock insertion and skew at register clock pins, flat across the blocks
+        # Clock insertion, skew and port registers, with the blocks read flat
         def clocks():
             if "netlist" not in state:
                 raise CheckError("the netlists could not be read")

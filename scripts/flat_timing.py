@@ -4,7 +4,8 @@
 import argparse
 import sys
 
-from check_support import CheckError, Netlist, block_instances, pick_spef, results_folder, run_check, timing_session
+from check_support import CheckError, Netlist, block_instances, results_folder, run_check, timing_session
+from clock_arrival import final_parasitics, name_run
 
 CORNERS = ("SS", "FF")
 
@@ -38,11 +39,13 @@ def main():
 
         # Time every mode at both corners, each in a session of its own
         for corner in CORNERS:
-            spefs = [(args.level, pick_spef(report, args.level, results_folder(args.results, args.level),
-                                            args.signoff, corner))]
+            spefs = [(args.level, final_parasitics(report, args.level, results_folder(args.results, args.level),
+                                                   args.signoff, corner))]
             for instance, cell in instances:
-                spefs.append((instance, pick_spef(report, cell, results_folder(args.results, cell), args.signoff,
-                                                  corner)))
+                spefs.append((instance, final_parasitics(report, cell, results_folder(args.results, cell),
+                                                         args.signoff, corner)))
+            if corner == CORNERS[0]:
+                name_run(report, [str(path) for path in paths] + sorted({str(spef) for _, spef in spefs}))
             for mode, sdc in modes.items():
                 log = report.work / f"{mode}_{corner}.log"
                 result = timing_session(report, netlist, args.level, paths, spefs, sdc, corner, log, args.timeout)
