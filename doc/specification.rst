@@ -31,6 +31,47 @@ P       8/L        cycles per rotation period (1 at L = 8)
 The value of L is set from the first synthesis count (see
 ``runs/``) and is 8.
 
+Sizing
+------
+
+L sets the number of lanes in every tile. The frame engine, the segment and
+reciprocal stages and the tile's input registers serve the whole pair and
+stay the same at every L, so only the lanes scale. Each lane costs about
+1,870 synthesized cells, and the rest of the tile is about 18,650 cells.
+
+The figures below come from synthesis at SS and 680 ps with the project's
+synthesis script and settings, once at L = 8 and once at L = 2 with nothing
+else changed. The top is counted with the tiles as black boxes, and its
+eleven SRAMs (15,277 um2) are left out of the area because they do not
+change with L.
+
+======================================  =========  =========  ========
+Figure                                  L = 8      L = 2      Change
+======================================  =========  =========  ========
+tile cells                              33,616     22,394     -33.4%
+tile flops                              4,574      3,176      -30.6%
+tile cell area (um2)                    4,539.8    3,051.5    -32.8%
+top cells                               22,827     20,812     -8.8%
+top cell area (um2)                     3,701.5    3,350.0    -9.5%
+eight tiles and the top, cells          291,755    199,964    -31.5%
+eight tiles and the top, area (um2)     40,019.7   27,762.2   -30.6%
+======================================  =========  =========  ========
+
+The specification's requirements (Function, Sizing) expect L = 2 to take
+about 40% off the total. Synthesis gives 31.5% fewer cells and 30.6% less
+cell area, because the fixed part of each tile is more than half of it at
+L = 8. With the SRAMs counted, the area falls by 22.2%.
+
+In placed cells the routed design at L = 8 holds 361,072 (38,152 in each
+tile and 55,856 in the top). Scaled by the same ratio of placed to
+synthesized cells at each level (1.13 in the tile, 2.45 in the top), L = 2
+gives an estimate of about 254,000 placed cells, 29.6% fewer. This figure
+is an estimate, since L = 2 was not placed.
+
+Note that the top instantiates its tiles without passing L to them, so a
+build at L = 2 must set the parameter on ``shell_tile`` as well as on
+``shell_tester``.
+
 Data formats
 ------------
 
