@@ -70,7 +70,7 @@ def gated_share(report, level, out, netlists):
     newer = [str(path) for path in netlists if path.stat().st_mtime > record_path.stat().st_mtime]
     if newer:
         raise CheckError(f"{' '.join(newer)} changed after {record_path} was written; run make check-figures again")
-    return figure
+    return figure, record_path
 
 
 def write_table(report, level, out, power, shares, netlists, spefs):
@@ -82,14 +82,16 @@ def write_table(report, level, out, power, shares, netlists, spefs):
                                  text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError) as error:
         raise CheckError(f"the commit cannot be named: {error}")
-    gated = gated_share(report, level, out, netlists)
+    gated, record = gated_share(report, level, out, netlists)
     lines = [f"# Power ratios and gated-flop share of {level}",
              f"# Measured {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())} at commit {commit}"
              f"{' with local changes' if changed else ''}, on these databases:"]
     for path in list(netlists) + sorted(set(spefs)):
         written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
         lines.append(f"#   {path}: sha256 {short_hash(path)}, written {written}")
+    written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(record.stat().st_mtime))
     lines += ["# Power is the standard-cell power at TT over each run's measurement window, on routed parasitics.",
+              f"# The gated-flop share is the figures check's, of the same netlists ({record}, written {written}).",
               "figure value unit limit"]
     for run in power:
         lines.append(f"cell_power_{run} {power[run] * 1000:.3f} mW -")
