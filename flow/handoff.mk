@@ -1,23 +1,47 @@
-# Hand-off views of the top level
+# Hand-off views of both levels
 
-HANDOFF := build/handoff
-TOP_RESULTS := build/flow/shell_tester/results/asap7/shell_tester/base
+HANDOFF ?= build/handoff
+HANDOFF_LEVELS := shell_tile shell_tester
+HANDOFF_RESULTS ?= build/flow/{name}/results/asap7/{name}/base
+HANDOFF_CORNERS ?= SS FF TT
+HANDOFF_LEVEL_RESULTS = $(subst {name},$(LEVEL),$(HANDOFF_RESULTS))
+HANDOFF_FOLDER = $(HANDOFF)/$(LEVEL)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL),.gds .lef _slow.lib _fast.lib _typical.lib)
 
-.PHONY: handoff
+.PHONY: handoff handoff-level handoff-sdc handoff-pins check-supply-points
 
-# Collect the routed top, its abstract and timing views, and the pin order
-handoff:
-	$(MAKE) --no-print-directory gds LEVEL=shell_tester
-	$(MAKE) --no-print-directory views LEVEL=shell_tester
-	$(MAKE) --no-print-directory check-figures LEVEL=shell_tester
-	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/shell_tester.gds
-	cp $(TOP_RESULTS)/views/shell_tester.lef $(HANDOFF)/shell_tester.lef
-	cp $(TOP_RESULTS)/views/shell_tester_slow.lib $(HANDOFF)/shell_tester_ss.lib
-	cp $(TOP_RESULTS)/views/shell_tester_fast.lib $(HANDOFF)/shell_tester_ff.lib
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/shell_tester.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/shell_tester.spef
-	cp flow/constraints/shell_tester_func.sdc $(HANDOFF)/shell_tester_func.sdc
-	cp flow/constraints/shell_tester_shift.sdc $(HANDOFF)/shell_tester_shift.sdc
-	cp build/checks/shell_tester/pin_order.txt $(HANDOFF)/shell_tester_pin_order.txt
-	@ls -l $(HANDOFF)
+# Collect every level as make signoff left it. Nothing is rebuilt here, so a missing view stops the target.
+handoff: check-supply-points
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
+	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+
+# Copy the layout, abstract, timing views, netlist and parasitics, then write the constraints and pin order
+handoff-level:
+	rm -rf $(HANDOFF_FOLDER)
+	mkdir -p $(HANDOFF_FOLDER)
+	@for view in $(HANDOFF_VIEWS); do \
+		test -f $$view || { echo "handoff: $$view is missing; run make signoff first"; exit 1; }; \
+		test $$view -nt $(HANDOFF_LEVEL_RESULTS)/6_final.odb || { echo "handoff: $$view is older than the final database"; exit 1; }; \
+	done
+	cp $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL).gds $(HANDOFF_FOLDER)/$(LEVEL).gds
+	cp $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL).lef $(HANDOFF_FOLDER)/$(LEVEL).lef
+	cp $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL)_slow.lib $(HANDOFF_FOLDER)/$(LEVEL)_ss.lib
+	cp $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL)_fast.lib $(HANDOFF_FOLDER)/$(LEVEL)_ff.lib
+	cp $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL)_typical.lib $(HANDOFF_FOLDER)/$(LEVEL)_tt.lib
+	cp $(HANDOFF_LEVEL_RESULTS)/6_final.v $(HANDOFF_FOLDER)/$(LEVEL).v
+	cp $(HANDOFF_LEVEL_RESULTS)/6_final.spef $(HANDOFF_FOLDER)/$(LEVEL).spef
+	$(MAKE) --no-print-directory handoff-sdc handoff-pins
+	cp $(CHECKS)/$(LEVEL)/power_figures.txt $(HANDOFF_FOLDER)/$(LEVEL)_power.txt
+
+# Constraints of each mode and corner with the port references resolved, each timed again alone
+handoff-sdc:
+	python3 scripts/handoff_sdc.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(HANDOFF_RESULTS)' \
+		--mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --corners $(HANDOFF_CORNERS) \
+		--handoff $(HANDOFF) --out $(CHECKS)
+
+handoff-pins:
+	python3 scripts/pin_order.py --def $(HANDOFF_LEVEL_RESULTS)/6_final.def --out $(HANDOFF_FOLDER)/$(LEVEL)_pin_order.txt
+
+# The static-drop analysis must read the feed points that the bump plan gives
+check-supply-points:
+	python3 scripts/supply_points.py --check
