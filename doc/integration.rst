@@ -1,41 +1,91 @@
 Integration notes
 =================
 
-The shell tester is delivered as one hard macro, ``shell_tester``, with the
-eight tiles and eleven SRAMs inside it. You place six of them in the ray
-unit, one for each ray unit. This page lists what you receive and what the
-macro expects of its surroundings. The ports and their behaviour are in the
-interface description (``doc/interface.rst``).
+The shell tester is delivered as one hard macro, ``shell_tester``, 470.016
+by 313.2 um, with the eight tiles and eleven SRAMs inside it. You place six
+of them in the GPU, one in each ray unit. This guide tells you what you
+receive, how to place and feed the macro, and how to read its clocks, port
+budgets, control ring and scan chains. The ports and their behaviour are
+specified in the interface description (``doc/interface.rst``).
+
+.. The release fields below are filled in when the hand-off is released.
+
+=========  ==============================
+Release    *release name*
+Commit     *commit of the release*
+=========  ==============================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
 levels. Later RTL changes carry the report, review or failing test that asks
 for them in their commit.
 
-Views
------
+What you receive
+----------------
 
-``make handoff`` rebuilds the top from the checkout and collects its views in
-``build/handoff``:
+``make handoff`` runs after ``make signoff`` has built both levels. It
+rebuilds nothing. It copies each level's views into ``build/handoff/LEVEL``,
+writes the constraints and the pin order, and stops if any view is missing.
+The tile's views are there so that you can time the macro flat or look
+inside it. You need only the top's to place it.
 
-==============================  =============================================
-File                            Content
-==============================  =============================================
-shell_tester.gds                layout, with the tile's GDS merged
-shell_tester.lef                abstract: outline, pins, obstructions
-shell_tester_ss.lib             timing view at SS, 0.63 V, 100 C
-shell_tester_ff.lib             timing view at FF
-shell_tester.v                  routed netlist, scan chains stitched
-shell_tester.spef               parasitics of the top's own nets
-shell_tester_func.sdc           constraints, functional mode
-shell_tester_shift.sdc          constraints, scan shift mode
-shell_tester_pin_order.txt      pins of every edge, in order
-==============================  =============================================
+===============================  ===============================================
+File                             Content
+===============================  ===============================================
+LEVEL.gds                        layout. The top's holds the tile under the
+                                 tile's own cell names, and each level's via
+                                 cells carry its name, so that none of them
+                                 clashes with a via cell of yours.
+LEVEL.lef                        abstract: outline, pins and obstructions
+LEVEL_ss.lib                     timing view at SS, 0.63 V, 100 C
+LEVEL_ff.lib                     timing view at FF
+LEVEL_tt.lib                     timing view at TT, for power and estimates
+LEVEL.v                          routed netlist, scan chains stitched
+LEVEL.spef                       parasitics of the level's own nets
+LEVEL_MODE_CORNER.sdc            constraints of each mode (``func``,
+                                 ``shift``) at SS, FF and TT
+LEVEL_pin_order.txt              signal pins of every edge, in order
+LEVEL_power.txt                  power ratios and gated-flop share, with the
+                                 commit and databases they were measured on
+===============================  ===============================================
 
 Each timing view is written in a session of its own with one corner loaded,
-from the constraints without their input driving cells. The SDC files source
-the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, which refers every port budget to the mean clock arrival
-at the port registers.
+from the constraints without their input driving cells. Each SDC file reads
+alone. The committed constraints count the port budgets from the mean clock
+arrival through the sign-off command's helper. The hand-off writes them from
+a timing session of the routed level with its parasitics and resolves that
+reference to numbers, so each corner has its own file. ``make handoff``
+times every file again in a fresh session and fails unless it gives the same
+worst setup and hold slack, overall and through the ports, as the committed
+constraints.
+
+Placing the macro
+-----------------
+
+The outline is 470.016 by 313.2 um, long side east-west, as the ray unit's
+data flow runs. Requests enter on the west edge, results leave on the east
+edge, and the clocks, resets, ring and scan ports are on the north edge. The
+abstract blocks every layer from M1 to M9 over the whole macro, so none of
+your wires can cross it. Signal pins are on M4 and M6 on the west and east
+edges and on M5 and M7 on the north edge. The pin order file lists each
+edge from its west or south end.
+
+Only the mirror images of the macro are legal. A quarter turn would turn the
+gates of the cells inside and the preferred direction of every layer.
+
+===========  =========  ====================================================
+Orientation  Allowed    Effect
+===========  =========  ====================================================
+R0           yes        as built and signed off
+MX           yes        north edge moves south (clocks, ring, scan)
+MY           yes        requests on the east edge, results on the west
+R180         yes        both of the above
+R90, R270,   no         cell gates and layer directions turn
+MXR90,
+MYR90
+===========  =========  ====================================================
+
+Sign-off ran on R0 only. In any other orientation, mirror the supply feed
+points below with the macro (x becomes 470.016 - x, y becomes 313.2 - y).
 
 Clocks and resets
 -----------------
@@ -47,44 +97,175 @@ clk            680 ps      5 ns        setup uncertainty 20 ps, hold 8 ps
 ring_clk       10 ns       5 ns        asynchronous to clk
 =============  ==========  ==========  =========================================
 
-Both resets are active low and are synchronized inside the macro, so you can
-drive them from any domain. At power-up, hold ``ring_rst_n`` low for at least
-eight ``ring_clk`` cycles before you release ``rst_n``. After that, either
-reset may be asserted alone, and the interface description gives what each
-does.
+All clock and reset pins are on the north edge:
+
+==========  =====  ===========  ========================================
+Pin         Layer  x, y (um)    Enters
+==========  =====  ===========  ========================================
+clk         M7     235.152,     the top's clock tree, which also feeds
+                   313.166      each tile's ``clk`` pin
+rst_n       M5     240.972,     a three-stage synchronizer on ``clk``
+                   313.158
+ring_clk    M5     39.276,      the ring's clock tree
+                   313.158
+ring_rst_n  M5     39.084,      a three-stage synchronizer on
+                   313.158      ``ring_clk``
+==========  =====  ===========  ========================================
+
+The clock insertion delay, from the pin to the clock pins of the top's
+registers, is taken from sign-off's timing reports of the final top layout
+(functional mode, the register arrival table of ``timing/func/CORNER``).
+Each figure lies midway between the early and the late arrival with the 5%
+derates. The tiles' figures are from the tile's own sign-off run and count
+from the tile's ``clk`` pin.
+
+==========  ======  =======  =======  =======  ============================
+Clock       Corner  Least    Mean     Most     Registers
+==========  ======  =======  =======  =======  ============================
+clk         SS      514.8    537.3    556.7    7,718 of the top
+clk         FF      295.0    320.2    333.1
+ring_clk    SS      236.8    246.8    249.3    662 of the ring
+ring_clk    FF      147.8    149.4    151.7
+tile clk    SS      233.1    239.1    249.4    4,574 in each tile
+tile clk    FF      135.6    139.7    144.4
+==========  ======  =======  =======  =======  ============================
+
+All figures are in ps. Read flat with the tiles, every register of the
+macro sees ``clk`` between 467.1 and 626.7 ps after the pin at SS and
+between 270.7 and 367.8 ps at FF (``make check-figures`` on the same layout,
+with the flow's parasitics).
+
+Both resets are active low and synchronized inside
+the macro, so you can drive them from any domain. At power-up, hold
+``ring_rst_n`` low for at least eight ``ring_clk`` cycles before you release
+``rst_n``. After that, either reset may be asserted alone. A core reset
+clears every pair in flight and the event counters, keeps the memories, and
+holds ``pair_ready`` low until the ring's settings have been transferred
+again, at most five ``ring_clk`` and five ``clk`` cycles after the internal
+reset ends. A ring reset sets every lane enable and default level 3 and
+transfers them to the core, which applies them from the next pair that it
+accepts.
 
 Port budgets
 ------------
 
-=================  ==========  ==========  =====================================
-Ports              Input       Output      Source of the budget
-=================  ==========  ==========  =====================================
-ray_*, pair_*      270 ps      270 ps      scheduler beside the macro
-fill_*             340 ps      340 ps      cache across the core
-res_*                          305 ps      sort buffer on the east side
-ring_*             5 ns        5 ns        half the ring period
-scan_*             340 ps      340 ps      tester, in shift mode only
-=================  ==========  ==========  =====================================
+Every port of the top is registered inside the macro, and no path runs from
+an input port to an output port. The exceptions are the resets, which enter
+synchronizers, ``scan_en``, which fans out to every scan flop, and scan bits
+0 to 15, which are wired through the top to the tiles' first and last scan
+flops. Each port is driven and loaded as by a ``BUFx2_ASAP7_75t_L`` with
+4 fF. The least delay of every port is 0.
 
-Every budget counts from the mean clock arrival at the port registers, and
-each port is driven and loaded as by a ``BUFx2_ASAP7_75t_L`` with 4 fF.
-Every top port is registered inside the macro, and no path runs from an
-input port to an output port.
+=====================  ==========  ==========  ==================================
+Ports                  func        shift       Source of the budget
+=====================  ==========  ==========  ==================================
+ray_*, pair_*          270 ps      270 ps      scheduler beside the macro
+fill_*                 340 ps      340 ps      cache across the core
+res_* (outputs)        305 ps      305 ps      sort buffer on the east side
+ring_*                 5 ns        2.5 ns      half the ring period
+scan_in, scan_out      34 ps       2.5 ns      5% of the core period in func
+0 to 18, scan_en                               (held idle), half the tester's
+                                               period in shift
+scan_in, scan_out 19   5 ns        2.5 ns      half the ring period
+=====================  ==========  ==========  ==================================
 
-Power
------
+Every budget counts from the mean clock arrival at the macro's registers,
+not from the clock pin. Sign-off holds every port register within 34 ps of
+that mean (23 ps on the final layout), so the budget is also the time that
+you have up to the port registers. An input budget of 270 ps means that the data may reach the pin
+up to 270 ps after the clock edge reaches the macro's registers, which at SS
+is the mean of 537.3 ps after it reaches ``clk``. An output budget of 305 ps
+is the time that your side needs after the pin, up to a register of yours
+that is clocked as late as the macro's. Balance your clock tree to the
+macro's mean insertion delay at each corner. Any difference comes off the
+budget, and an early clock on your side also eats into the macro's hold
+margin.
 
-The macro's supply pins are VDD and VSS on M9, in straps 1.6 um wide at a
-5.4 um pitch for each net. The VDD straps lie at x = 6.86 + 5.4 n um and the
-VSS straps at x = 4.16 + 5.4 n um from the macro's origin, and both run the
-full height of the core.
+The hand-off SDC files give the same budgets in numbers from the clock edge
+at ``clk``. Each input delay adds the clock arrival at the register nearest
+the mean arrival in that corner's session (the late arrival for the longest
+delay and the early one for the shortest). Each output delay subtracts it, less the clock
+reconvergence credit of the worst path into that port. The header of each
+file names the register and its arrivals.
 
-Feed the macro from a bump array with rows 27 um apart. VDD and VSS alternate
-along each row, 24.3 and 29.7 um apart, and swap places from one row to the
-next, so that the four nearest neighbours of every bump are of the other net.
-Each bump must be a pad of about 16 um that lies inside the macro and joins
-every M9 strap of its own net under it (three straps). The drop analysis
-assumed exactly this plan, with the bump centres below (y = 27 + 27 m um):
+Control ring
+------------
+
+The ring is a chain of 290 shift stages on ``ring_clk`` (226 + 8L, with
+L = 8). Stage 0 drives ``ring_out`` and ``ring_in`` feeds the last stage.
+Every ring input is sampled on the rising edge of ``ring_clk``:
+
+=================  ===========================================================
+Input high         Action at the edge
+=================  ===========================================================
+ring_capture       every stage is loaded, counters from their snapshot and
+                   settings from the holding registers. It wins over
+                   ``ring_shift``.
+ring_shift         stage i takes stage i + 1, and the last stage takes
+                   ``ring_in``
+ring_update        the holding registers take the setting fields of the
+                   stages as they were before the edge
+=================  ===========================================================
+
+To read the counters and settings, raise ``ring_capture`` for one cycle,
+then shift for 290 cycles. Stage 0 appears on ``ring_out`` first. To write
+the settings, shift in 290 bits (the bit for stage 0 first), then raise
+``ring_update`` for one cycle. A read and a write can share one pass, since
+each shift takes a bit in as it gives one out. Counter fields written through
+the ring are ignored. The field map is in the interface description.
+
+The settings reach the core through a request and acknowledge handshake on
+levels, and the core applies them from the next pair that it accepts. Pairs
+in flight keep their settings. The counters are 32 bits, count in the core
+domain and wrap, and a capture loads a snapshot at most 16 ``ring_clk``
+cycles old. For about three ``ring_clk`` cycles after a ring reset the
+counter fields read zero, and a capture in the first 16 ``ring_clk`` cycles
+after a core reset can still show the counts from before it.
+
+Scan
+----
+
+The macro has twenty mux-D scan chains, each with its own ``scan_in`` and
+``scan_out`` bit on the north edge. Hold ``scan_en`` low in functional mode.
+In shift mode the tester drives both clocks at 200 MHz. The kit's scan flop
+has only an inverting output, so each chain's output is its input inverted
+once for every flop. The lengths come from ``make check-scan`` on the routed
+netlists:
+
+==========  ============================  ==========  ========
+Chains      Through                       Flops each  Output
+==========  ============================  ==========  ========
+0 to 15     tile t, which holds 2t and    2,287       inverted
+            2t + 1
+16, 17      the top's core logic          2,570       true
+18          the top's core logic          2,571       inverted
+19          the control ring, on          653         inverted
+            ``ring_clk``
+==========  ============================  ==========  ========
+
+The flops of each chain are stitched in order of their place after a first
+global placement. The order is in the routed netlist, from each chain's
+``scan_in`` to its ``scan_out``. The synchronizers' stages are on no chain.
+
+Supply
+------
+
+The macro's supply pins are VDD and VSS on M9, straps 1.6 um wide and
+5.4 um apart for each net, which run the full height of the core
+(y = 2.151 to 311.049 um). The 86 VDD straps lie at x = 6.86 + 5.4 n um and
+the 86 VSS straps at x = 4.16 + 5.4 n um from the macro's origin. Below them
+the top's grid has M8 straps at a 2.7 um pitch, M5 straps at 5.4 um and the
+rails on M1 and M2.
+
+Sign-off's static-drop analysis feeds the M9 straps at 1,683 points, which
+``scripts/supply_points.py`` generates from the bump plan into the top's
+sign-off configuration. ``make check-supply-points`` fails when the two
+differ. The plan has bump rows 27 um apart (y = 27 + 27 m um). VDD and VSS
+alternate along each row, 24.3 and 29.7 um apart, and swap places from one
+row to the next, so the four nearest neighbours of every bump are of the
+other net. Each bump is a 16 um pad inside the macro that joins the three
+M9 straps of its own net under it, and the analysis feeds each of those
+straps at the bump's row and 6 um to either side.
 
 ==============  ===============================  ===============================
 Rows            VDD bump centres, x (um)         VSS bump centres, x (um)
@@ -93,22 +274,31 @@ m = 0, 2 .. 10  12.26 + 54 k, k = 0 to 8         36.56 + 54 k, k = 0 to 7
 m = 1, 3 .. 9   33.86 + 54 k, k = 0 to 7         9.56 + 54 k, k = 0 to 8
 ==============  ===============================  ===============================
 
-The rows are twice as dense as a plan with one bump per rail every 54 um in
-both directions, which gave 1.97% of static drop on VDD against the top's
-share of 2%. The bump spacing along a row is the same in both plans.
+That gives 94 VDD and 93 VSS bumps. Your grid must provide exactly this: a
+connection of its own net onto each of the three straps under every bump
+site, at those points, held at the supply voltage. The analysis takes every
+feed point as an ideal source, so the drop of your bumps, package and grid
+comes on top of the macro's. The limit of 3% per rail is already spent
+inside the macro, 1% in each tile and 2% in the top's grid, where sign-off
+read 1.58% on VDD and 1.46% on VSS at TT (run record 06). With rows 54 um apart the same
+grid read 1.97% on VDD, so do not thin the plan. The macro draws about
+325 mW at TT, or about 5 mA through each bump.
 
-The static-drop limit of 3% per rail is shared between the levels: 2% for
-the top's grid and 1% inside each tile. Each SRAM draws 3.5 mW when read
-every cycle. Standard-cell power at TT for the testbench's sustained, idle
-and partial-load runs is in the README's table of results.
+Timing views and estimates
+--------------------------
 
-Scan
-----
+The kit's SRAMs have a typical timing view only. Sign-off uses it at every
+corner with a 10% derate in place of the 5% on other cells. Every figure
+that involves an SRAM is therefore an estimate: timing of paths into and out
+of the memories at SS and FF, the top's timing views, the top's power and
+its static drop, which assumes 3.5 mW for each SRAM read every cycle.
 
-The macro has twenty mux-D scan chains, each with its own ``scan_in`` and
-``scan_out`` bit on the north edge. Chains 0 to 15 run through the tiles
-(two a tile, bits 2t and 2t + 1 for tile t), chains 16 to 18 through the
-top's core logic, and chain 19 through the control ring on ``ring_clk``.
-Hold ``scan_en`` low in functional mode. The kit's scan flop has only an
-inverting output, so every chain inverts at each flop; ``make check-scan``
-gives each chain's length and sense.
+Power figures
+-------------
+
+``make check-power`` measures the standard-cell power at TT on the routed
+parasitics with the testbench's sustained, idle and partial-load activity,
+and ``make check-figures`` counts the flops behind clock gates. Both write
+into ``LEVEL_power.txt`` of the hand-off, which names the commit and the
+databases that they measured. The README's table of results gives the
+latest figures.
