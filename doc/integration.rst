@@ -69,8 +69,9 @@ your wires can cross it. Signal pins are on M4 and M6 on the west and east
 edges and on M5 and M7 on the north edge. The pin order file lists each
 edge from its west or south end.
 
-Only the mirror images of the macro are legal. A quarter turn would turn the
-gates of the cells inside and the preferred direction of every layer.
+You can place the macro as built or mirrored, but never turned by a quarter
+turn, because that would turn the gates of the cells inside and the
+preferred direction of every layer.
 
 ===========  =========  ====================================================
 Orientation  Allowed    Effect
@@ -135,8 +136,8 @@ macro sees ``clk`` between 467.1 and 626.7 ps after the pin at SS and
 between 270.7 and 367.8 ps at FF (``make check-figures`` on the same layout,
 with the flow's parasitics).
 
-Both resets are active low and synchronized inside
-the macro, so you can drive them from any domain. At power-up, hold
+Both resets are active low and synchronized inside the macro, so you can
+drive them from any domain. At power-up, hold
 ``ring_rst_n`` low for at least eight ``ring_clk`` cycles before you release
 ``rst_n``. After that, either reset may be asserted alone. A core reset
 clears every pair in flight and the event counters, keeps the memories, and
@@ -172,9 +173,10 @@ scan_in, scan_out 19   5 ns        2.5 ns      half the ring period
 Every budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin. Sign-off holds every port register within 34 ps of
 that mean (23 ps on the final layout), so the budget is also the time that
-you have up to the port registers. An input budget of 270 ps means that the data may reach the pin
-up to 270 ps after the clock edge reaches the macro's registers, which at SS
-is the mean of 537.3 ps after it reaches ``clk``. An output budget of 305 ps
+you have up to the port registers. An input budget of 270 ps means that the
+data may reach the pin up to 270 ps after the clock edge reaches the
+macro's registers, which at SS is the mean of 537.3 ps after it reaches
+``clk``. An output budget of 305 ps
 is the time that your side needs after the pin, up to a register of yours
 that is clocked as late as the macro's. Balance your clock tree to the
 macro's mean insertion delay at each corner. Any difference comes off the
@@ -184,9 +186,9 @@ margin.
 The hand-off SDC files give the same budgets in numbers from the clock edge
 at ``clk``. Each input delay adds the clock arrival at the register nearest
 the mean arrival in that corner's session (the late arrival for the longest
-delay and the early one for the shortest). Each output delay subtracts it, less the clock
-reconvergence credit of the worst path into that port. The header of each
-file names the register and its arrivals.
+delay and the early one for the shortest). Each output delay subtracts it,
+less the clock reconvergence credit of the worst path into that port. The
+header of each file names the register and its arrivals.
 
 Control ring
 ------------
@@ -280,9 +282,9 @@ site, at those points, held at the supply voltage. The analysis takes every
 feed point as an ideal source, so the drop of your bumps, package and grid
 comes on top of the macro's. The limit of 3% per rail is already spent
 inside the macro, 1% in each tile and 2% in the top's grid, where sign-off
-read 1.58% on VDD and 1.46% on VSS at TT (run record 06). With rows 54 um apart the same
-grid read 1.97% on VDD, so do not thin the plan. The macro draws about
-325 mW at TT, or about 5 mA through each bump.
+read 1.58% on VDD and 1.46% on VSS at TT (run record 06). With rows 54 um
+apart the same grid read 1.97% on VDD, so do not thin the plan. The macro
+draws about 325 mW at TT, or about 5 mA through each bump.
 
 Timing views and estimates
 --------------------------
@@ -297,8 +299,9 @@ Power figures
 -------------
 
 ``make check-power`` measures the standard-cell power at TT on the routed
-parasitics with the testbench's sustained, idle and partial-load activity,
-and ``make check-figures`` counts the flops behind clock gates. Both write
-into ``LEVEL_power.txt`` of the hand-off, which names the commit and the
-databases that they measured. The README's table of results gives the
-latest figures.
+parasitics with the testbench's sustained, idle and partial-load activity.
+It writes the two ratios to full load into a table, with the share of flops
+behind clock gates that ``make check-figures`` counted on the same netlists,
+and names the commit and the databases that it measured. The hand-off
+copies that table as ``LEVEL_power.txt``. The README's table of results
+gives the latest figures.
