@@ -229,8 +229,8 @@ def main():
                     lines = resolve(written.read_text(), arrivals, outputs)
                     header = [f"# {args.level}, {MODE_NAMES.get(mode, mode)} mode, {corner} corner",
                               "# Port delays count from the clock edge at the clock port. An input delay adds the",
-                              "# clock arrival at the register nearest the mean arrival of the port registers, and",
-                              "# an output delay subtracts it, less the reconvergence credit of its worst path:"]
+                              "# clock arrival at the register nearest the mean arrival of the level's registers,",
+                              "# and an output delay subtracts it, less the reconvergence credit of its worst path:"]
                     for pin, times in sorted(arrivals.items()):
                         header.append(f"#   {pin}: early {times['early']:.4f} ps, late {times['late']:.4f} ps")
                         report.info(f"{name}_arrival_early {pin}", round(times["early"], 4), "ps")
