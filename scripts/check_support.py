@@ -1,5 +1,6 @@
 # Shared parts of the project's checks
 
+import hashlib
 import json
 import os
 import re
@@ -437,10 +438,17 @@ def results_folder(pattern, level):
 
 
 def pick_spef(report, level, results, signoff_root, corner):
-    # Take sign-off's extraction of the corner where it stands, else the flow's final one
+    # Take sign-off's extraction only where that run read the level's present final DEF, else the flow's final one.
+    # An extraction of an earlier layout no longer matches the netlist.
     extracted = Path(signoff_root) / level / "parasitics" / f"{corner}.spef"
-    if extracted.is_file():
-        return report.input(f"parasitics {level} {corner}", extracted)
+    run_record = Path(signoff_root) / level / "report.json"
+    layout = Path(results) / "6_final.def"
+    if extracted.is_file() and run_record.is_file() and layout.is_file():
+        inputs = json.loads(run_record.read_text()).get("inputs", {})
+        digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+        if any(Path(name).name == layout.name and value == digest for name, value in inputs.items()):
+            return report.input(f"parasitics {level} {corner}", extracted)
+        report.step(f"{extracted} comes from another layout than {layout}; taking the flow's extraction")
     return report.input(f"parasitics {level} {corner}", Path(results) / "6_final.spef")
 
 

@@ -6,7 +6,7 @@ import subprocess
 import time
 from pathlib import Path
 
-from check_support import FLOP, CheckError, level_environment, run_session, unannotated_drivers
+from check_support import FLOP, CheckError, level_environment, pick_spef, run_session, unannotated_drivers
 
 # Sign-off's bound on ASAP7 for registers on port paths, around the mean arrival
 PORT_SPREAD_PCT = 5.0
@@ -41,17 +41,7 @@ def name_run(report, paths):
 
 
 def final_parasitics(report, level, results, signoff_root, corner):
-    # Take sign-off's extraction only where it is newer than the level's final netlist. An older one belongs to an
-    # earlier layout, and its nets no longer match the netlist's.
-    netlist = Path(results) / "6_final.v"
-    extracted = Path(signoff_root) / level / "parasitics" / f"{corner}.spef"
-    if extracted.is_file() and netlist.is_file() and extracted.stat().st_mtime > netlist.stat().st_mtime:
-        chosen = extracted
-    else:
-        chosen = Path(results) / "6_final.spef"
-        if extracted.is_file():
-            report.step(f"{extracted} is older than {netlist}; taking the flow's extraction")
-    return report.input(f"parasitics {level} {corner}", chosen)
+    return pick_spef(report, level, results, signoff_root, corner)
 
 
 def read_sections(text, log):
