@@ -84,21 +84,13 @@ set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[19]}]
 set_input_delay {*}$core_reference -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
-# The layout flow sets scan_en_free, so that repair also builds and times the
-# scan enable's tree.
+# Hold scan_en low in sign-off, because the tester shifts only in shift mode.
+# The layout flow sets scan_en_free and times it at the core clock from the
+# budget above instead, so that repair builds and sizes its tree and fixes hold
+# on the shift paths. That is tighter than shift mode, where it switches at the
+# 5 ns tester clock.
 if {![info exists scan_en_free]} {
-  # Hold scan_en low, because the tester shifts only in shift mode
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Give scan_en seven core periods in the flow, because it only switches
-  # around a shift, where the clock period is 5 ns. The tiles' flow allows it
-  # the same. Sign-off holds scan_en by case analysis instead.
-  set_multicycle_path -setup 7 -from [get_ports scan_en]
-  set_multicycle_path -hold 6 -from [get_ports scan_en]
-
-  # scan_en also reaches the ring's flops, where the crossing bound below
-  # would hold it to one core period
-  set_max_delay [expr {7 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Core reset

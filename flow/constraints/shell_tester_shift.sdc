@@ -12,9 +12,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Hold scan_en high, because the tester keeps the chains shifting for the whole mode
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -80,6 +77,12 @@ set_input_delay {*}$ring_reference -max $ring_budget [get_ports {scan_in[19]}]
 set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ring_reference -max $ring_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[19]}]
+
+# Scan enable
+# The tester switches scan_en at its own clock between shift and capture, so
+# it is timed here like a scan input, for the shift and the capture cycles.
+set_input_delay {*}$core_reference -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
 # Core reset
 # rst_n is asynchronous to clk and enters a three-stage synchronizer. Bound its wire to one core period, so that the

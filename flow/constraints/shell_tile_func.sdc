@@ -5,16 +5,17 @@ create_clock -name clk -period 680 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The layout flow sets scan_en_free, so that repair also sees the shift paths.
+source flow/constraints/shell_tile_ports.sdc
+
+# Hold scan_en low in sign-off, because the tester shifts only in shift mode.
+# The layout flow sets scan_en_free and times it at the core clock instead, so
+# that repair builds and sizes its tree and fixes hold on the shift paths. The
+# top drives scan_en and the scan inputs straight from its north-edge ports
+# through about 150 ps of repeaters, so the flow gives them 200 ps outside in
+# place of the 480 ps port budget. That also leaves hold repair room on the
+# scan inputs' paths under the flow's setup margin.
 if {![info exists scan_en_free]} {
-    # Hold scan_en low, because the tester shifts only in shift mode
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Give scan_en seven core periods, because it only switches around a
-    # shift, where the clock period is 5 ns
-    set_multicycle_path -setup 7 -from [get_ports scan_en]
-    # Keep the hold check of scan_en at its launch edge
-    set_multicycle_path -hold 6 -from [get_ports scan_en]
+    set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in*}]
 }
-
-source flow/constraints/shell_tile_ports.sdc

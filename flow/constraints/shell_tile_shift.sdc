@@ -5,7 +5,8 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high, because this mode only shifts the chains
-set_case_analysis 1 [get_ports scan_en]
-
 source flow/constraints/shell_tile_ports.sdc
+
+# The tester switches scan_en at its own clock between shift and capture, so
+# it stays free here and is timed from its port budget, for the shift and the
+# capture cycles.
