@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
 estimate_parasitics -placement
 
+# Repair setup without credit for the clock path that launch and capture
+# share, where the level's timing view is read without that credit
+if {[env_var_equals REPAIR_WITHOUT_CRPR 1]} {
+    sta::set_crpr_enabled 0
+    repair_timing_helper -setup
+    sta::set_crpr_enabled 1
+}
+
 # Repair setup and hold, then legalize what moved
 repair_timing_helper
 detailed_placement

@@ -42,7 +42,12 @@ export PRE_CTS_TCL = $(COMMON_DIR)/cts_root_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair setup after the tree once without credit for the clock path that
+# launch and capture share, and 15 ps past zero. The tile's timing view states
+# its minimum period without that credit and from the latest clock arrival of
+# all its registers, which read 681 ps where sign-off found 666 ps.
+export REPAIR_WITHOUT_CRPR = 1
+export SETUP_SLACK_MARGIN = 15
 
 # Repair sizes and buffers, and leaves every cell at the Vt that synthesis gave it
 export SKIP_VT_SWAP = 1
