@@ -43,14 +43,13 @@ synth: blocks
 	@mkdir -p $(STAMPS)
 	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
 	$(STAGE) synth synth - $(RESULTS)/1_synth.odb $(STAMPS)/synth.variables \
-		$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/common/box_parameters.py -- $(MAKE) --no-print-directory do-synth
+		$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- $(MAKE) --no-print-directory do-synth
 
 do-synth:
 	@mkdir -p $(RESULTS) $(SYNTH_DIR)
 	$(PIN) $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-04|^cells|^registers|^area|^worst" $(SYNTH_DIR)/synth.log
 	cp $(SYNTH_DIR)/netlist.v $(RESULTS)/1_2_yosys.v
-	python3 flow/common/box_parameters.py $(RESULTS)/1_2_yosys.v $(SYNTH_BOX_PARAMETERS)
 	printf 'set scan_en_free 1\nsource %s\n' $(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 	python3 flow/common/synth_figures.py $(RESULTS)/1_2_yosys.v --json $(SYNTH_DIR)/figures.json

@@ -6,7 +6,5 @@ SHIFT_SDC = flow/constraints/shell_tester_shift.sdc
 
 # The tiles stay black boxes and the SRAMs are read as macros
 SYNTH_BLACKBOXES = shell_tile
-# The tiles are hardened at eight lanes
-SYNTH_BOX_PARAMETERS = --box shell_tile:L=8
 SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
