@@ -37,7 +37,7 @@ ci-flow:
 ci-early:
 	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --early $(call placed_def,$(level)) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_early &&) true
 
-# Floorplan and scan targets, and equivalence of the last netlists
-ci-checks:
+# Supply feed points, floorplan and scan targets, and equivalence of the last netlists
+ci-checks: check-supply-points
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) &&) true
