@@ -451,8 +451,11 @@ in the interface description.
 Modes
 -----
 
-The two modes are ``func`` and ``shift``. In ``shift`` mode ``scan_en`` is
-high and the tester drives both clocks at 200 MHz. Full scan uses mux-D scan
-flops. Each tile has two chains, wired straight through the top on
+The two modes are ``func`` and ``shift``. In ``func`` mode ``scan_en`` is
+held low. In ``shift`` mode the tester drives both clocks at 200 MHz and
+switches ``scan_en`` high for the shift cycles and low for each capture
+cycle, so ``scan_en`` is timed there as an input at the tester clock. The
+layout flow builds its tree by slew, capacitance and fanout alone. Full scan
+uses mux-D scan flops. Each tile has two chains, wired straight through the top on
 ``scan_in`` and ``scan_out`` bits 2t and 2t + 1 for tile t. Bits 16 to 18 are
 the top's three core chains and bit 19 the ring chain.

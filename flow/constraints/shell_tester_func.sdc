@@ -81,15 +81,12 @@ set_output_delay {*}$ring_reference -max $ring_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[19]}]
 
 # Scan enable
-set_input_delay {*}$core_reference -max $core_scan_budget [get_ports scan_en]
-set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-
-# Hold scan_en low in sign-off, because the tester shifts only in shift mode.
-# The layout flow sets scan_en_free and times it at the core clock from the
-# budget above instead, so that repair builds and sizes its tree and fixes hold
-# on the shift paths. That is tighter than shift mode, where it switches at the
-# 5 ns tester clock.
+# Hold scan_en low, because the tester shifts only in shift mode, where it is
+# timed at the tester clock. The layout flow sets scan_en_free and gives it no
+# delay, so that its tree is built by electrical repair alone.
 if {![info exists scan_en_free]} {
+  set_input_delay {*}$core_reference -max $core_scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 }
 

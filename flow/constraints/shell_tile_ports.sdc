@@ -47,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports res_*]
 # Scan ports, wired straight through the top from its own ports. No register
 # launches them, so they take no minimum delay; with 25 ps, flat timing at FF
 # missed hold by 4 ps from the top's scan_in to a tile's first scan flop.
-set_input_delay {*}$outside -max $outside_ps [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $outside_ps [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $outside_ps [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
