@@ -21,8 +21,13 @@ LAYOUT_GROWTH = 0.07
 # Aim half a point under the 68% limit, so that a run whose repair adds a
 # little more area still passes
 TARGET_UTILIZATION = 0.675
-WIDTH_PER_HEIGHT = 1.0
 MARGIN_ROWS = 2
+
+# The tile's height is held at the outline of the RTL freeze (89.1 um, 326
+# rows in the core): the top stacks two tiles, the SRAM spine and its bands in
+# a die height of 313.2 um, with about a micron to spare. Area that the tile
+# gains goes into its width, which the top's side strips absorb.
+DIE_HEIGHT = 89.1
 
 
 def snap(value, pitch):
@@ -45,16 +50,17 @@ def main():
     # Size the core so that the routed cells and taps fill it to the target.
     # Every row has an end cap at each end, and the taps alternate between
     # rows, so a row holds one tap every two pitches.
-    core_area = logic_area / TARGET_UTILIZATION
-    height = math.sqrt(core_area / WIDTH_PER_HEIGHT)
-    taps = height / ROW_HEIGHT * (height * WIDTH_PER_HEIGHT / (2 * TAP_PITCH) + 2)
-    core_area = (logic_area + taps * TAP_AREA) / TARGET_UTILIZATION
-    core_height = snap(math.sqrt(core_area / WIDTH_PER_HEIGHT), 2 * ROW_HEIGHT)
-    core_width = snap(core_area / core_height, SITE_WIDTH)
-
     # Leave a margin of rows round the core for the pins
     margin_x = snap(MARGIN_ROWS * ROW_HEIGHT, SITE_WIDTH)
     margin_y = MARGIN_ROWS * ROW_HEIGHT
+    core_height = round(DIE_HEIGHT - 2 * margin_y, 3)
+    rows = core_height / ROW_HEIGHT
+    if abs(rows - round(rows)) > 1e-6 or round(rows) % 2:
+        raise SystemExit(f"floorplan: a core height of {core_height} um is not an even number of rows")
+    core_area = logic_area / TARGET_UTILIZATION
+    taps = rows * (core_area / core_height / (2 * TAP_PITCH) + 2)
+    core_area = (logic_area + taps * TAP_AREA) / TARGET_UTILIZATION
+    core_width = snap(core_area / core_height, SITE_WIDTH)
     die_width = round(core_width + 2 * margin_x, 3)
     die_height = round(core_height + 2 * margin_y, 3)
 
