@@ -18,15 +18,17 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 04-top-route, run 1       shell_tester  global rt.                           54,444
 04-top-route, run 6       shell_tester  routed       +29.9   0       +6.6    382       0     7,053
 06-top-static-drop        shell_tester  routed       +41.6   0       +9.2    481       0
-tile, scan inputs         shell_tile    routed       +14.2   0       +6.1    0         0     5,203
-top, whole sign-off run   shell_tester  routed       +35.1   0       +7.7    454       0     7,090
-final top                 shell_tester  routed       +15.6   0       +4.8    405       0     7,362
+07-first-whole-signoff    shell_tile    routed       +14.2   0       +6.1    0         0     5,203
+07-first-whole-signoff    shell_tester  routed       +35.1   0       +7.7    454       0     7,090
+07-first-whole-signoff    shell_tester  routed       +15.6   0       +4.8    405       0     7,362
+08-view-period-and-drc    shell_tile    routed       +16.5   0       +9.1    0         0
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
 extracted wires; the row gives the wired figure, -130.5 ps. Rows 05 and
-04 (run 6), the tile row with scan inputs and the two last top rows are
-the sign-off command's slack; the whole top run was on the layout before
-the scan port budgets changed, and the final row comes from the checks run
-again on the final layout. The sign-off figures are in runs/signoff.csv
+04 (run 6) and the three rows of record 07 are the sign-off command's
+slack. In record 07 the whole top run was on the layout before the scan
+port budgets changed, and its last row comes from the checks run again on
+the final layout. The row of record 08 is the flow's final report of the
+tile that repairs setup once without clock reconvergence credit. The sign-off figures are in runs/signoff.csv
 with excerpts in runs/signoff/.
