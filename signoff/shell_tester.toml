@@ -90,6 +90,14 @@ from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, asynchronous to both clocks"
 modes = ["func"]
 
+# In shift mode the ring's reset is a timed input of the tester, and only the
+# core's reset stays asynchronous
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core's outside reset pin, asynchronous to the tester's clock in shift mode"
+modes = ["shift"]
+
 # Configuration, ring to core: request and acknowledge levels, each through
 # a two-stage synchronizer that the receiving domain's internal reset clears,
 # with the core's own request after its reset
