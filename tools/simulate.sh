@@ -13,6 +13,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
         --activity-scope) extra+=(--activity-scope "$2"); shift 2 ;;
         --activity-from-ps) extra+=(--activity-from "$2"); shift 2 ;;
         --known-start) extra+=(-initreg random:"$2" --x-initial 0); shift 2 ;;
+        --define) extra+=(+define+"$2"); shift 2 ;;
         *) echo "simulate.sh: unknown option $1" >&2; exit 2 ;;
     esac
 done
