@@ -128,6 +128,7 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/checks.mk
+include flow/bench.mk
 include flow/ci.mk
 include flow/handoff.mk
 include flow/signoff.mk

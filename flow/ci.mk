@@ -19,10 +19,11 @@ ci-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 
-# Lock, design, testbench, coverage and mutants at each level
+# Lock, design, testbench, coverage and mutants at each level, and the testbench at L = 4 and 2
 ci-function:
 	signoff run signoff/shell_tester.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_function
 	signoff run signoff/shell_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tile_function
+	$(MAKE) --no-print-directory bench-lanes
 
 # Full-size flow of each level through detailed routing
 ci-flow:

@@ -79,8 +79,9 @@ views and on the stated 3.5 mW, so they are estimates.
   violations.
 - The placed cell count is 13% over the planned 318,000, because the tile
   came out larger than the plan's estimate (runs/01).
-- The testbench runs at L = 8 only; L = 4 and 2 were run in the RTL
-  engineers' unit benches, not in the project's testbench.
+- Sign-off runs the testbench at L = 8. `make bench-lanes`, which CI runs,
+  runs all eleven of its tests on the RTL at L = 4 and 2; no layout was made
+  at those L.
 - Metastability of the synchronizers is not simulated.
 
 ### RTL freeze
@@ -95,10 +96,10 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels, the layout flow at full size
-through detailed routing at both levels, the early sign-off checks on each
-placed design, the floorplan checks and the equivalence of each level's last
-netlist with the RTL. Other targets:
+bench, coverage and mutant checks at both levels, the testbench at L = 4 and
+2, the layout flow at full size through detailed routing at both levels, the
+early sign-off checks on each placed design, the floorplan checks and the
+equivalence of each level's last netlist with the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -107,6 +108,7 @@ netlist with the RTL. Other targets:
 | `make timing LEVEL=... REPORT_STAGE=6_final` | timing of a saved stage, failing endpoints split by unit |
 | `make checks LEVEL=...` | the project's own checks (scan shift, reset states, flat timing, figures, power ratios) |
 | `make equiv LEVEL=...` | equivalence of the last netlist with the RTL |
+| `make bench-lanes` | the testbench's eleven tests on the RTL at L = 4 and 2 (`BENCH_LANES`), with its known misses (`BENCH_KNOWN_MISSES`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of the top, in `build/handoff` |
 | `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks |
 
