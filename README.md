@@ -129,7 +129,7 @@ the standard library only.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, floorplan and clocking, integration notes, design review |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, design review, verification |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/`, `sim/` the SRAM models |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and its tests |
