@@ -48,7 +48,10 @@ export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
 # Placement: the top's three core chains and its ring chain are stitched and the port buffers kept after global
 # placement, and setup is repaired after detailed placement
-export PLACE_DENSITY = 0.55
+# The crossbar's bank and tile registers and the spine copies gather in the bands at the middle of the die, where
+# the global router ran out of M6 between the header SRAMs and over the south tiles. A target density of 0.40 in
+# place of 0.55 spreads them along the bands into the empty channels between SRAM pairs.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_after.tcl
