@@ -19,7 +19,7 @@ FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/comm
 	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
 STAGE = flow/common/stage.sh
 
-.PHONY: all blocks synth floorplan place cts route finish gds views picture timing check-floorplan clean
+.PHONY: all blocks synth floorplan place cts route finish gds views picture picture-routed timing check-floorplan clean
 
 all: route
 
@@ -104,6 +104,13 @@ PICTURE_RESOLUTION ?= 0.1
 picture: place
 	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/3_place.def \
 		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
+
+# Picture of the routed layout, supply straps left out so that the cells and signal wires show, about 1,000
+# pixels wide at the top
+PICTURE_ROUTED_RESOLUTION ?= 0.47
+picture-routed: finish
+	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/6_final.def \
+		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
 
 # Timing of a saved stage, with failing endpoints split by unit
 REPORT_STAGE ?= 3_place
