@@ -13,8 +13,11 @@ CORNER_VIEWS = {"SS": "slow", "FF": "fast", "TT": "typical"}
 MODE_NAMES = {"func": "functional", "shift": "scan shift"}
 PORT_PATHS = ("input_setup", "input_hold", "output_setup", "output_hold")
 
-# Slack of the written constraints against the committed ones, in ps
-SLACK_TOLERANCE = 0.001
+# Slack of the written constraints against the committed ones, in ps. The timer gives one register's clock arrival
+# up to 1 fs apart as a hold path's launch and as a setup path's capture (200.5962 and 200.5972 ps at the tile's
+# reference register in shift mode at SS), and the resolved numbers take the first, so 0.001 ps is below what the
+# timer itself holds to.
+SLACK_TOLERANCE = 0.01
 
 # Lines that would make the file depend on another one
 FORBIDDEN = [
