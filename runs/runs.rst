@@ -22,6 +22,10 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 07-first-whole-signoff    shell_tester  routed       +35.1   0       +7.7    454       0     7,090
 07-first-whole-signoff    shell_tester  routed       +15.6   0       +4.8    405       0     7,362
 08-view-period-and-drc    shell_tile    routed       +16.5   0       +9.1    0         0
+09-outline-and-overflow   shell_tester  routed       +38.0   0       +8.3    526       0
+09-outline-and-overflow   shell_tester  global rt.                           1,028
+10-release-signoff        shell_tile    routed       +6.3    0       +6.3    0         0     5,245
+10-release-signoff        shell_tester  routed       +39.0   0       +8.7    521       0     7,469
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -30,5 +34,7 @@ extracted wires; the row gives the wired figure, -130.5 ps. Rows 05 and
 slack. In record 07 the whole top run was on the layout before the scan
 port budgets changed, and its last row comes from the checks run again on
 the final layout. The row of record 08 is the flow's final report of the
-tile that repairs setup once without clock reconvergence credit. The sign-off figures are in runs/signoff.csv
+tile that repairs setup once without clock reconvergence credit. The first row of record 09 is the flow's final report at a target density of 0.40, the second the
+global route with a smaller M6 and M7 reserve. The rows of record 10 are the sign-off command's slack from
+``make signoff`` on a clean checkout, and the flow's overflow. The sign-off figures are in runs/signoff.csv
 with excerpts in runs/signoff/.
