@@ -8,12 +8,13 @@ receive, how to place and feed the macro, and how to read its clocks, port
 budgets, control ring and scan chains. The ports and their behaviour are
 specified in the interface description (``doc/interface.rst``).
 
-.. The release fields below are filled in when the hand-off is released.
-
-=========  ==============================
-Release    *release name*
-Commit     *commit of the release*
-=========  ==============================
+=========  =======================================================
+Release    1.0
+Commit     the commit tagged ``v1.0``
+Layout     built by ``make signoff`` from a clean checkout; the
+           layout of release 1.0 is that of commit 53cc124, which
+           later commits leave unchanged
+=========  =======================================================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
 levels. Later RTL changes carry the report, review or failing test that asks
@@ -113,28 +114,28 @@ ring_rst_n  M5     39.084,      a three-stage synchronizer on
                    313.158      ``ring_clk``
 ==========  =====  ===========  ========================================
 
-The clock insertion delay, from the pin to the clock pins of the top's
-registers, is taken from sign-off's timing reports of the final top layout
-(functional mode, the register arrival table of ``timing/func/CORNER``).
-Each figure lies midway between the early and the late arrival with the 5%
-derates. The tiles' figures are from the tile's own sign-off run and count
-from the tile's ``clk`` pin.
+The clock insertion delay, from the pin to the clock pins of the registers,
+comes from ``make check-figures`` on the layouts of release 1.0: each level
+timed with its routed parasitics and without derates, the top flat with its
+eight tiles. The tiles' own figures count from the tile's ``clk`` pin.
+Sign-off's clocks check of the same layout puts the mean arrival of the
+top's port registers at 441.1 ps at SS and 272.3 ps at FF.
 
 ==========  ======  =======  =======  =======  ============================
 Clock       Corner  Least    Mean     Most     Registers
 ==========  ======  =======  =======  =======  ============================
-clk         SS      514.8    537.3    556.7    7,718 of the top
-clk         FF      295.0    320.2    333.1
-ring_clk    SS      236.8    246.8    249.3    662 of the ring
-ring_clk    FF      147.8    149.4    151.7
-tile clk    SS      233.1    239.1    249.4    4,574 in each tile
-tile clk    FF      135.6    139.7    144.4
+clk         SS      414.4    441.1    493.5    7,729 of the top
+clk         FF      246.0    272.4    296.7
+ring_clk    SS      237.2    250.2    252.4    662 of the ring
+ring_clk    FF      137.9    150.9    153.4
+tile clk    SS      209.7    219.4    232.2    4,574 in each tile
+tile clk    FF      124.2    129.6    136.9
 ==========  ======  =======  =======  =======  ============================
 
 All figures are in ps. Read flat with the tiles, every register of the
-macro sees ``clk`` between 467.1 and 626.7 ps after the pin at SS and
-between 270.7 and 367.8 ps at FF (``make check-figures`` on the same layout,
-with the flow's parasitics).
+macro sees ``clk`` between 414.4 and 493.5 ps after the pin at SS (mean
+437.4 ps over all 44,321 registers) and between 246.0 and 296.7 ps at FF
+(mean 268.2 ps).
 
 Both resets are active low and synchronized inside the macro, so you can
 drive them from any domain. At power-up, hold

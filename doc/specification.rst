@@ -62,11 +62,11 @@ about 40% off the total. Synthesis gives 31.5% fewer cells and 30.6% less
 cell area, because the fixed part of each tile is more than half of it at
 L = 8. With the SRAMs counted, the area falls by 22.2%.
 
-In placed cells the routed design at L = 8 holds 361,072 (38,152 in each
-tile and 55,856 in the top). Scaled by the same ratio of placed to
-synthesized cells at each level (1.13 in the tile, 2.45 in the top), L = 2
-gives an estimate of about 254,000 placed cells, 29.6% fewer. This figure
-is an estimate, since L = 2 was not placed.
+In placed cells the routed design of release 1.0 (L = 8) holds 366,075
+(38,656 in each tile and 56,827 in the top). Scaled by the same ratio of
+placed to synthesized cells at each level (1.15 in the tile, 2.49 in the
+top), L = 2 gives an estimate of about 258,000 placed cells, 29.6% fewer.
+This figure is an estimate, since L = 2 was not placed.
 
 Note that the top instantiates its tiles without passing L to them, so a
 build at L = 2 must set the parameter on ``shell_tile`` as well as on

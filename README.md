@@ -11,77 +11,85 @@ once and placed eight times, and the top `shell_tester`, which holds the
 eleven SRAM macros, the scheduler, the rotation crossbar, the result edge
 and the control ring.
 
-![Placed top level](doc/images/shell_tester_placed.png)
+![Routed top level, drawn by make picture-routed without its supply straps](doc/images/shell_tester_routed.png)
 
-## Targets and results
+## Release 1.0: targets and results
 
-The design is **not signed off**. The tile `shell_tile` gives SIGNOFF PASS.
-The top `shell_tester` is open on two checks, listed in `signoff/pending`:
-its timing check reads a minimum period of 681.3 ps from the tile's timing
-view against the 680 ps clock, and the DRC deck finds M4 markers near the
-south tiles' spine edge since the denser top grid that brought the static
-drop within 2%. The figures below come from the sign-off runs and checks named in the last
-column, on the layouts of commit 3223203; the sign-off excerpts are in
-`runs/signoff/` and the run records in `runs/`.
+Release 1.0 is the commit tagged `v1.0`. **Both levels are signed off.**
+`make signoff`, run once from a clean checkout of commit 53cc124 with an
+empty build folder, gave SIGNOFF PASS for `shell_tile` (26 checks passed)
+and for `shell_tester` (29 passed, the die-area goal included), and every
+own check of `make checks` passed at both levels, flat timing of the
+hierarchy at SS and FF in both modes among them. `signoff/pending` is
+empty. Later commits change nothing that the layout or the sign-off reads:
+they add the routed picture's target, widen the hand-off's SDC comparison
+(below) and update the documents. Every figure below comes
+from that run (its record is `runs/10-release-signoff.rst`, its figures
+`runs/signoff.csv`, its excerpts `runs/signoff/`), unless the last column
+names another.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 680 ps | setup: tile +14.2 ps, top +15.6 ps; top min period of the tile's view -1.3 ps (open) | sign-off slack, each level |
-| Hold, SS and FF | met | tile +6.1 ps, top +4.8 ps | sign-off slack, each level |
-| Flat timing of the hierarchy, SS and FF, both modes | met | setup +16.9 ps, hold +6.1 ps | `make check-flat-timing` |
-| Throughput at L = 8 | 1000 pairs a kilocycle | 1000 | bench `workload` |
+| Core clock at SS, 0.63 V, 100 C | 680 ps | setup: tile +6.3 ps, top +39.0 ps; the tile view's minimum period at the top +19.9 ps | sign-off slack, each level |
+| Hold, SS and FF | met | tile +6.3 ps, top +8.7 ps (both at FF) | sign-off slack, each level |
+| Flat timing of the hierarchy, SS and FF, both modes | met | setup +26.8 ps (func, SS), hold +5.7 ps (FF) | `make check-flat-timing` |
+| Port registers' clock spread | 34 ps from the mean | tile 12.7 ps, top 22.8 ps (SS) | sign-off clocks |
+| Clock insertion of the whole macro | (stated) | 414.4 to 493.5 ps at SS, 246.0 to 296.7 ps at FF | `make check-figures`, flat |
+| Throughput at L = 8 | 1000 pairs a kilocycle | 1000 | sign-off goals, bench `workload` |
 | Latency, acceptance to last interval | at most 32 + 64/L = 40 | 34 cycles, every pair | bench, every run |
-| Static IR drop, tile share | 1% | VDD 0.52%, VSS 0.37% | tile sign-off |
-| Static IR drop, top share | 2% | VDD 1.58%, VSS 1.46% | top sign-off (record 06) |
-| SLVT share of cells | at most 32% | tile 20.9%, whole design 18.5% | `make check-figures` |
-| Idle power over full load | at most 15% | 6.6% | `make check-power`, TT, routed |
-| Partial-load power over full load | at most 40% | 35.9% | `make check-power`, TT, routed |
+| Static IR drop, tile share | 1% | VDD 0.40%, VSS 0.41% | tile sign-off |
+| Static IR drop, top share | 2% | VDD 1.46%, VSS 1.43% | top sign-off |
+| SLVT share of cells | at most 32% | tile 20.7%, whole design 18.0% | `make check-figures` |
+| Idle power over full load | at most 15% | 6.5% | `make check-power`, TT, routed |
+| Partial-load power over full load | at most 40% | 36.1% | `make check-power`, TT, routed |
 | Flops behind clock gates | at least 90% | 98.0% of 44,972 | `make check-figures` |
-| Tile utilization | 68% | 67.6% | tile sign-off |
+| Tile utilization | 68% | 67.8% | `make check-figures` |
 | Channels between tiles | at most 12 um | 11.6 um | `make check-figures` |
-| Outline | 1.5:1, long side east-west | 470.0 x 313.2 um | `make check-floorplan` |
-| Layers | tile M1-M5; top signals to M7, supply M8-M9 | as required | sign-off routing, `make check-floorplan` |
-| Placed cells | about 318,000 | 361,072 (8 x 38,124 and the top) | `make check-figures` |
-| Coverage | 90% of lines and branches | met at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | met at both levels | sign-off mutants |
+| Outline | 1.5:1, long side east-west; at most 148,000 um2 | 470.016 x 313.2 um, 147,209 um2 | sign-off goals, `make check-floorplan` |
+| Layers | tile M1-M5; top signals to M7, supply M8-M9 | as required | sign-off routing |
+| DRC and LVS | clean | 0 judged markers; 0 opens and shorts, both levels | sign-off drc, lvs |
+| Placed cells | about 318,000 | 366,075 (8 x 38,656 and 56,827 in the top) | `make check-figures` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.4% | sign-off coverage |
+| Mutants | 85% of all, 70% in control | tile 27 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | sign-off mutants |
 
-Full-load standard-cell power at TT is 234.5 mW for the whole design, idle
-15.5 mW and partial load 84.4 mW (`make check-power`). Sign-off's power of
-the top, with each tile at its own 22.35 mW and each SRAM at 3.5 mW, is
-324.8 mW. Figures that involve the SRAMs rest on their typical-only timing
-views and on the stated 3.5 mW, so they are estimates.
+Full-load standard-cell power at TT is 231.4 mW for the whole design, idle
+15.1 mW and partial load 83.5 mW (`make check-power`). Sign-off's power of
+the top, with each tile at its own 21.94 mW and each SRAM at its stated
+figure, is 323.3 mW. Figures that involve the SRAMs rest on their
+typical-only timing views and stated power, so they are estimates.
+
+`make handoff`, run in the same checkout after the run, built the hand-off
+of both levels once its comparison of the hand-off SDC with the committed
+constraints allowed 0.01 ps: the timer put one register's clock arrival
+1 fs apart as a launch and as a capture, which the earlier 0.001 ps bar
+failed on the tile's shift mode.
 
 ### Open and unchecked
 
-- The top's timing check fails the minimum period that the tile's timing
-  view states, 681.3 ps at SS, by 1.3 ps. The tile alone meets 680 ps with
-  +14.2 ps of setup slack, and flat timing of the whole hierarchy meets it
-  with +16.9 ps. Repairing the tile 10 ps further did not move the figure;
-  the cause in the view is not found yet.
-- DRC of the top: 1,841 markers of M4.AUX.3 (M4 may not bend), 1,966 of
-  M4.S.1 and 10 of M4.S.2, first seen after the denser M5 grid of record
-  06; the router's own checker finds none. The whole top run (its figures in
-  `runs/signoff.csv`) was on the layout before the last reroute, whose scan
-  port budgets sign-off refused. On the final layout the constraints,
-  slack, clocks, electrical, LVS, placement, routing, grid and macro checks
-  were run again and pass but for the minimum period; DRC, IR, power and
-  the function checks were not run again on it.
-- `make check-figures` cannot measure the top's clock skew and insertion:
-  299 tile output drivers have parasitics only in part in its session.
+- Global routing of the top ends with 521 tracks over the adjusted
+  capacity, all on edges with free tracks beside them, 496 of them on M6
+  over tile 6 and around the west header SRAM; detailed routing ends with
+  no violation. The plan asked for none before detailed routing. Record 09
+  says where it sits and which attempts did not remove it.
+- The DRC deck runs on a sample of windows: 36 of the tile's 81 and 308 of
+  the top's 1,536. Other draws (`signoff run --seed`) were not run.
+- The kit has no LVS deck: sign-off traces metal and vias to the cells'
+  pins and extracts no device, and traces the tile only to its pins at the
+  top.
+- The tile's equivalence check is no full proof: 627 of 13,875 compare
+  points rest on 20,000 random cycles.
+- One set of RC rules serves the slow and the fast corner.
 - The static drop passes with bump rows 27 um apart (see
   `doc/integration.rst`); with 54 um rows it read 1.97% against 2%.
-- The layout flow leaves `scan_en` free with seven core periods for the
-  scan enable's tree. Sign-off holds `scan_en` by case analysis in both
-  modes and does not read that multicycle; the testbench never raises
-  `scan_en`, so no assertion covers it.
-- Global routing of the top ends with 405 tracks over capacity on edges
-  that have free tracks beside them; detailed routing converges to 0
-  violations.
-- The placed cell count is 13% over the planned 318,000, because the tile
+- The placed cell count is 15% over the planned 318,000, because the tile
   came out larger than the plan's estimate (runs/01).
 - Sign-off runs the testbench at L = 8. `make bench-lanes`, which CI runs,
   runs all eleven of its tests on the RTL at L = 4 and 2; no layout was made
-  at those L.
+  at those L. L = 2 takes 31.5% of the synthesized cells off, against the
+  specification's about 40% (`doc/specification.rst`, Sizing).
+- Mutants that survive, and the testbench's known misses, are listed with
+  their reasons in `doc/verification.rst`. One branch of the top is not
+  covered (`rtl/top/control_ring.sv`, line 62, its else).
 - Metastability of the synchronizers is not simulated.
 
 ### RTL freeze
@@ -109,8 +117,9 @@ equivalence of each level's last netlist with the RTL. Other targets:
 | `make checks LEVEL=...` | the project's own checks (scan shift, reset states, flat timing, figures, power ratios) |
 | `make equiv LEVEL=...` | equivalence of the last netlist with the RTL |
 | `make bench-lanes` | the testbench's eleven tests on the RTL at L = 4 and 2 (`BENCH_LANES`), with its known misses (`BENCH_KNOWN_MISSES`) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of the top, in `build/handoff` |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of both levels, in `build/handoff` |
+| `make picture-routed LEVEL=...` | a picture of the routed layout (the README's, for the top) |
+| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 
 A stage is redone only when the content of its inputs changes, and each
 stage leaves its database, so a run restarts from the stage that changed.
