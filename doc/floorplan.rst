@@ -41,9 +41,11 @@ target utilization                      67.5%
 core                                    (A + scan) (1 + g) + taps, over 0.675
 ======================================  ===================================
 
-The core is square and snapped to the row and site grid, with two rows of
-margin for the pins. This gives a die of 89.05 by 89.10 um. The routed tile
-came to 68% (run record 05). The plan's 71 by 71 um assumed 3,400 um2 of
+The core's height is held at the frozen outline's 326 rows, with two rows
+of margin for the pins, so the die is 89.1 um high, and the core's width
+follows from the area, snapped to the site grid (run record 09). On the
+layout of release 1.0 this gives a die of 89.478 by 89.1 um, and the routed
+tile came to 67.8% (run record 10). The plan's 71 by 71 um assumed 3,400 um2 of
 cells; the frame engine's three 25 by 25 bit multipliers alone take about
 14,900 cells, so the measured tile is larger.
 

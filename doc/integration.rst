@@ -173,10 +173,10 @@ scan_in, scan_out 19   5 ns        2.5 ns      half the ring period
 
 Every budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin. Sign-off holds every port register within 34 ps of
-that mean (23 ps on the final layout), so the budget is also the time that
+that mean (22.8 ps at SS on the layout of release 1.0), so the budget is also the time that
 you have up to the port registers. An input budget of 270 ps means that the
 data may reach the pin up to 270 ps after the clock edge reaches the
-macro's registers, which at SS is the mean of 537.3 ps after it reaches
+macro's registers, which at SS is the mean of 441.1 ps after it reaches
 ``clk``. An output budget of 305 ps
 is the time that your side needs after the pin, up to a register of yours
 that is clocked as late as the macro's. Balance your clock tree to the
@@ -283,9 +283,10 @@ site, at those points, held at the supply voltage. The analysis takes every
 feed point as an ideal source, so the drop of your bumps, package and grid
 comes on top of the macro's. The limit of 3% per rail is already spent
 inside the macro, 1% in each tile and 2% in the top's grid, where sign-off
-read 1.58% on VDD and 1.46% on VSS at TT (run record 06). With rows 54 um
-apart the same grid read 1.97% on VDD, so do not thin the plan. The macro
-draws about 325 mW at TT, or about 5 mA through each bump.
+read 1.46% on VDD and 1.43% on VSS at TT on the layout of release 1.0 (run
+record 10). With rows 54 um apart an earlier layout of the same grid read
+1.97% on VDD (run record 06), so do not thin the plan. The macro draws
+about 323 mW at TT, or about 5 mA through each bump.
 
 Timing views and estimates
 --------------------------
