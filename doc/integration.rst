@@ -10,10 +10,10 @@ specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
 Release    1.0
-Commit     the commit tagged ``v1.0``
-Layout     built by ``make signoff`` from a clean checkout; the
-           layout of release 1.0 is that of commit 53cc124, which
-           later commits leave unchanged
+Commit     5bceb41
+Layout     built by ``make signoff`` from a clean checkout of that
+           commit, the same as commit 53cc124's, whose sign-off run
+           recorded the figures
 =========  =======================================================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both

@@ -1,5 +1,5 @@
-Sign-off of both levels from a clean checkout
-=============================================
+Sign-off of both levels from a clean checkout, and release 1.0
+==============================================================
 
 Run
 ---
@@ -28,6 +28,25 @@ once its SDC comparison allowed 0.01 ps, in place of 0.001 ps, between the
 hand-off constraints and the committed ones (the tile's shift-mode output
 setup slack differed by 0.001 ps), and ``make picture-routed`` drew the
 routed top for the README.
+
+Release run
+-----------
+
+A clean checkout of commit 5bceb41, which adds the recorded figures, the
+documents, the routed picture's target and the hand-off's 0.01 ps SDC
+comparison, ran::
+
+    make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
+    make handoff THREADS=8 CPUS=0-7
+
+Under the release bars, which let nothing stay open and compare the run's
+figures with ``runs/signoff.csv``, ``shell_tile`` gave SIGNOFF PASS with 27
+checks passed and ``shell_tester`` with 30 (the record check among them).
+``make signoff`` ended with ``signoff: every level and check passed``, its own
+checks gave the same lines as in the first run, and ``make handoff`` built
+the hand-off of both levels. The layout came out the same: both runs' sign-off figures
+are equal, but for the simulator's run time, so the figures below stand for
+both.
 
 Figures
 -------

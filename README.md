@@ -15,18 +15,21 @@ and the control ring.
 
 ## Release 1.0: targets and results
 
-Release 1.0 is the commit tagged `v1.0`. **Both levels are signed off.**
-`make signoff`, run once from a clean checkout of commit 53cc124 with an
-empty build folder, gave SIGNOFF PASS for `shell_tile` (26 checks passed)
-and for `shell_tester` (29 passed, the die-area goal included), and every
-own check of `make checks` passed at both levels, flat timing of the
-hierarchy at SS and FF in both modes among them. `signoff/pending` is
-empty. Later commits change nothing that the layout or the sign-off reads:
-they add the routed picture's target, widen the hand-off's SDC comparison
-(below) and update the documents. Every figure below comes
-from that run (its record is `runs/10-release-signoff.rst`, its figures
-`runs/signoff.csv`, its excerpts `runs/signoff/`), unless the last column
-names another.
+Release 1.0 is commit 5bceb41. **Both levels are signed off.** `make
+signoff SIGNOFF_FLAGS=--release`, run once from a clean checkout of that
+commit with an empty build folder, gave SIGNOFF PASS under the release bars
+for `shell_tile` (27 checks passed) and for `shell_tester` (30 passed, the
+die-area goal and the comparison with the recorded figures included), and
+every own check of `make checks` passed at both levels, flat timing of the
+hierarchy at SS and FF in both modes among them. `make handoff` then built
+the hand-off of both levels in the same checkout. `signoff/pending` is
+empty. The figures were recorded by the same target run with
+`SIGNOFF_FLAGS=--record` on a clean checkout of commit 53cc124, whose layout
+is the same: the two runs' sign-off figures are equal, but for the
+simulator's run time. Later commits
+change documents only. The figures below come from these runs (their record
+is `runs/10-release-signoff.rst`, the figures `runs/signoff.csv`, the
+excerpts `runs/signoff/`), unless the last column names another check.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -58,11 +61,11 @@ the top, with each tile at its own 21.94 mW and each SRAM at its stated
 figure, is 323.3 mW. Figures that involve the SRAMs rest on their
 typical-only timing views and stated power, so they are estimates.
 
-`make handoff`, run in the same checkout after the run, built the hand-off
-of both levels once its comparison of the hand-off SDC with the committed
-constraints allowed 0.01 ps: the timer put one register's clock arrival
-1 fs apart as a launch and as a capture, which the earlier 0.001 ps bar
-failed on the tile's shift mode.
+Before the release commit, `make handoff` stopped on the tile's shift-mode
+output slack, which its comparison of the hand-off SDC with the committed
+constraints found 0.001 ps apart: the timer puts one register's clock
+arrival 1 fs apart as a launch and as a capture. The comparison now allows
+0.01 ps.
 
 ### Open and unchecked
 
