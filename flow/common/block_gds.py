@@ -27,7 +27,12 @@ def main():
         if cell.name.startswith("VIA_"):
             cell.name = f"{args.top}_{cell.name}"
             renamed += 1
-    layout.write(args.out)
+
+    # Write no date into the library header, so that an unchanged block gives the same file and the parent's stages
+    # that hash it are kept
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"block_gds: {args.out}, {renamed} via cells renamed")
 
 

@@ -15,6 +15,10 @@ SCRIPT_SUFFIXES = (".tcl", ".sdc", ".py", ".mk", ".cfg", ".sv", ".v")
 # which the floorplan generator derives from inputs that are hashed already
 LEFT_OUT = {"NUM_CORES", "DIE_AREA", "CORE_AREA"}
 
+# Layouts of hardened blocks, which only the GDS merge of the final stage reads. The flow's table leaves some of
+# them in every stage, and a parent's placement and routing need only the blocks' abstracts.
+FINAL_ONLY = {"ADDITIONAL_GDS", "ADDITIONAL_GDSOAS"}
+
 
 def parse_args():
     parser = argparse.ArgumentParser()
@@ -92,7 +96,10 @@ def main():
 
     # Hash the values of the variables that this stage reads
     values = read_variables(args.variables)
-    names = sorted((stage_variables(args.stage) & values.keys()) - LEFT_OUT)
+    names = set(stage_variables(args.stage) & values.keys()) - LEFT_OUT
+    if args.stage != "final":
+        names -= FINAL_ONLY
+    names = sorted(names)
     pending = list(args.files)
     for name in names:
         digest.update(f"{name}={values[name]}\n".encode())
