@@ -139,3 +139,4 @@ include flow/bench.mk
 include flow/ci.mk
 include flow/handoff.mk
 include flow/signoff.mk
+include flow/eco.mk

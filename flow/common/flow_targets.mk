@@ -24,3 +24,9 @@ do-timing:
 	$(OPENROAD_CMD) -no_splash $(COMMON_DIR)/report_timing.tcl > $(REPORT_FILE).log 2>&1 || (tail $(REPORT_FILE).log; exit 1)
 	python3 $(COMMON_DIR)/timing_by_unit.py $(REPORT_FILE).ends > $(REPORT_FILE).units
 	cat $(REPORT_FILE) $(REPORT_FILE).units
+
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(RESULTS_DIR)
+	$(OPENROAD_CMD) -no_splash $(ECO_SCRIPT) > $(LOG_DIR)/eco.log 2>&1 || (tail -30 $(LOG_DIR)/eco.log; exit 1)
+	grep "^eco:" $(LOG_DIR)/eco.log

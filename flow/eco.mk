@@ -1,0 +1,109 @@
+# Functional ECOs on the released top
+
+ECO ?= eco1
+ECO_LEVEL = shell_tester
+ECO_DIR = build/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_START = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
+ECO_RESULTS = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO)
+ECO_TILE_VIEWS = build/flow/shell_tile/results/asap7/shell_tile/base/views
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO)
+
+# Cell views for the comparison: the slow corner's functions and the macros' pins
+ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+ECO_LEFS = $(foreach name,fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
+	$(ECO_TILE_VIEWS)/shell_tile.lef
+
+.PHONY: eco eco-sources eco-stages eco-synth eco-diff eco-apply eco-finish eco-gds eco-views
+
+# Build the released top, then the ECO on its routed database
+eco:
+	$(MAKE) --no-print-directory gds LEVEL=$(ECO_LEVEL)
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory eco-views LEVEL=$(ECO_LEVEL)
+
+# Copy the released sources and apply the ECO's patches to the copy, in name order
+eco-sources:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: eco/$(ECO) holds no patch"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+
+# Synthesize the patched RTL with the release's script and settings
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco-synth:
+	@mkdir -p $(ECO_STAMPS)
+	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(ECO_STAMPS)/synth.variables
+	$(STAGE) synth synth - $(ECO_DIR)/synth/netlist.v $(ECO_STAMPS)/synth.variables \
+		$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- $(MAKE) --no-print-directory do-eco-synth
+
+do-eco-synth: export SYNTH_DIR = $(ECO_DIR)/synth
+do-eco-synth: export SYNTH_RTL_FILES = $(ECO_RTL)
+do-eco-synth:
+	@mkdir -p $(ECO_RESULTS) $(SYNTH_DIR)
+	$(PIN) $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04|^cells|^registers|^area|^worst" $(SYNTH_DIR)/synth.log
+	cp $(SYNTH_DIR)/netlist.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(ECO_START)/1_2_yosys.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+
+# Compare the new netlist with the routed database, register by register, and write the patch list
+eco-diff: eco-synth
+	$(STAGE) diff synth synth $(ECO_DIR)/changes.tcl $(ECO_STAMPS)/synth.variables \
+		flow/eco/eco_diff.py $(ECO_START)/6_final.v $(ECO_START)/6_final.def build/flow/$(ECO_LEVEL)/synth/registers.tsv \
+		$(ECO_TILE_VIEWS)/shell_tile.lef -- $(MAKE) --no-print-directory do-eco-diff
+
+do-eco-diff:
+	python3 flow/eco/eco_diff.py --new $(ECO_DIR)/synth/netlist.v --new-registers $(ECO_DIR)/synth/registers.tsv \
+		--start $(ECO_START)/6_final.v --start-registers build/flow/$(ECO_LEVEL)/synth/registers.tsv \
+		--start-def $(ECO_START)/6_final.def --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
+		--inserted 'scan_in*' 'scan_out*' --prefix $(ECO) --tcl $(ECO_DIR)/changes.tcl --report $(ECO_DIR)/changes.txt
+
+# Apply the patch list to the routed database: new cells placed, touched nets routed again
+eco-apply: eco-diff
+	$(ECO_FLOW) write-flow-variables FLOW_VARIABLES_FILE=$(CURDIR)/$(ECO_STAMPS)/apply.variables
+	$(STAGE) apply route diff $(ECO_RESULTS)/6_1_fill.odb $(ECO_STAMPS)/apply.variables \
+		flow/eco/eco_apply.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(ECO_START)/6_final.spef \
+		-- $(MAKE) --no-print-directory do-eco-apply
+
+do-eco-apply:
+	$(ECO_FLOW) do-eco ECO_SCRIPT=$(CURDIR)/flow/eco/eco_apply.tcl ECO_START_ODB=$(CURDIR)/$(ECO_START)/6_final.odb \
+		ECO_START_SDC=$(CURDIR)/$(ECO_START)/6_final.sdc ECO_START_SPEF=$(CURDIR)/$(ECO_START)/6_final.spef \
+		ECO_CHANGES=$(CURDIR)/$(ECO_DIR)/changes.tcl
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# Final report, netlist, parasitics and DEF of the ECO'd database, then its GDS with the tile merged
+eco-finish: eco-apply
+	$(ECO_FLOW) write-flow-variables FLOW_VARIABLES_FILE=$(CURDIR)/$(ECO_STAMPS)/finish.variables
+	$(STAGE) finish final apply $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/finish.variables -- \
+		$(MAKE) --no-print-directory do-eco-finish
+
+do-eco-finish:
+	$(ECO_FLOW) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+eco-gds: eco-finish
+	$(STAGE) gds final finish $(ECO_RESULTS)/6_final.gds $(ECO_STAMPS)/finish.variables -- \
+		$(ECO_FLOW) do-gds
+
+# Views of the ECO'd top for the hand-off
+eco-views: eco-gds
+	$(ECO_FLOW) do-views VIEW_STAGE=6_final
+	python3 flow/common/block_gds.py --gds $(ECO_RESULTS)/6_final.gds --top $(ECO_LEVEL) \
+		--out $(ECO_RESULTS)/views/$(ECO_LEVEL).gds
+
+# The project's own checks on the ECO'd top, with release 1.0's tile and the patched sources
+ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO) CHECK_SOURCE=$(ECO_SRC) \
+	CHECK_DESIGN=designs/$(ECO_LEVEL)_$(ECO).json CHECK_LEVEL_RESULTS=$(ECO_RESULTS) \
+	CHECK_RESULTS='build/flow/{name}/results/asap7/{name}/base;$(ECO_LEVEL)=$(ECO_RESULTS)' \
+	CHECK_SIGNOFF='build/signoff;$(ECO_LEVEL)=build/signoff/$(ECO_LEVEL)_$(ECO)'
+
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
