@@ -3,9 +3,12 @@
 include tools/checks.mk
 include tools/equiv.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS ?= 4
-CHECK_RESULTS = build/flow/{name}/results/asap7/{name}/base
+CHECK_RESULTS ?= build/flow/{name}/results/asap7/{name}/base
+CHECK_LEVEL_RESULTS ?= $(RESULTS)
+CHECK_SIGNOFF ?= build/signoff
+CHECK_DESIGN ?= design.json
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 export CHECK_THREADS
 
@@ -15,12 +18,15 @@ CHECK_CLOCKS_shell_tile = clk
 CHECK_CLOCKS_shell_tester = clk ring_clk
 CHECK_CLOCKS = $(CHECK_CLOCKS_$(LEVEL))
 
-# Sources: the whole design in RTL, the RTL above a level's own netlist, the macros' models and the bench
-CHECK_MODELS = $(sort $(wildcard rtl/sim/*.sv))
-CHECK_DESIGN_RTL = $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
-CHECK_LEVEL_RTL_shell_tile = $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv))
+# Sources: the whole design in RTL, the RTL above a level's own netlist, the macros' models and the bench. An ECO
+# points CHECK_SOURCE at its patched copy.
+CHECK_SOURCE ?= .
+CHECK_RTL = $(CHECK_SOURCE)/rtl
+CHECK_MODELS = $(sort $(wildcard $(CHECK_RTL)/sim/*.sv))
+CHECK_DESIGN_RTL = $(sort $(wildcard $(CHECK_RTL)/common/*.sv $(CHECK_RTL)/tile/*.sv $(CHECK_RTL)/top/*.sv))
+CHECK_LEVEL_RTL_shell_tile = $(sort $(wildcard $(CHECK_RTL)/common/*.sv $(CHECK_RTL)/tile/*.sv))
 CHECK_LEVEL_RTL_shell_tester = $(CHECK_DESIGN_RTL) $(CHECK_MODELS)
-CHECK_RTL_ABOVE_shell_tile = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+CHECK_RTL_ABOVE_shell_tile = $(sort $(wildcard $(CHECK_RTL)/common/*.sv $(CHECK_RTL)/top/*.sv))
 CHECK_RTL_ABOVE_shell_tester =
 CHECK_LEVEL_MODELS_shell_tester = $(CHECK_MODELS)
 CHECK_BENCH ?=
@@ -47,7 +53,7 @@ CHECK_BLOCK_NETLISTS = $(foreach block,$(CHECK_BLOCKS),--block build/flow/$(bloc
 checks: check-scan check-reset check-figures check-power $(if $(CHECK_BLOCKS),check-flat-timing)
 
 check-scan:
-	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(RESULTS)/6_final.v $(CHECK_BLOCK_NETLISTS) \
+	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(CHECK_LEVEL_RESULTS)/6_final.v $(CHECK_BLOCK_NETLISTS) \
 		$(addprefix --model ,$(CHECK_LEVEL_MODELS_$(LEVEL))) --platform $(CHECK_PLATFORM) \
 		--clocks "$(CHECK_CLOCKS)" --out $(CHECKS)
 
@@ -58,13 +64,13 @@ check-reset:
 check-flat-timing:
 	@test -n "$(CHECK_BLOCKS)" || { echo "check-flat-timing: $(LEVEL) places no hardened level"; exit 1; }
 	python3 scripts/flat_timing.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
-		--mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --out $(CHECKS)
+		--signoff '$(CHECK_SIGNOFF)' --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --out $(CHECKS)
 
 check-figures:
 	python3 scripts/block_figures.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
-		--stage $(FIGURES_STAGE) --lef $(CHECK_LEFS) --sdc $(FUNC_SDC) --out $(CHECKS)
+		--signoff '$(CHECK_SIGNOFF)' --stage $(FIGURES_STAGE) --lef $(CHECK_LEFS) --sdc $(FUNC_SDC) --out $(CHECKS)
 
 check-power:
 	python3 scripts/power_ratios.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
-		--rtl $(CHECK_DESIGN_RTL) --rtl-rest $(CHECK_RTL_ABOVE_$(LEVEL)) --models $(CHECK_MODELS) \
-		--design design.json $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(FUNC_SDC) --platform $(CHECK_PLATFORM) --out $(CHECKS)
+		--signoff '$(CHECK_SIGNOFF)' --rtl $(CHECK_DESIGN_RTL) --rtl-rest $(CHECK_RTL_ABOVE_$(LEVEL)) --models $(CHECK_MODELS) \
+		--design $(CHECK_DESIGN) $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(FUNC_SDC) --platform $(CHECK_PLATFORM) --out $(CHECKS)

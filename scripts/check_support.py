@@ -433,15 +433,30 @@ def cell_counts(netlist, module_name):
 
 # Timer sessions
 
+def level_folder(pattern, level):
+    # A pattern is a folder with {name} for the level, then optional ;LEVEL=FOLDER entries for levels that lie
+    # elsewhere, such as an ECO of the top beside its released blocks
+    parts = pattern.split(";")
+    for part in parts[1:]:
+        name, _, folder = part.partition("=")
+        if not folder:
+            raise CheckError(f"cannot read {part} in {pattern}; write LEVEL=FOLDER")
+        if name == level:
+            return Path(folder)
+    return Path(parts[0].format(name=level))
+
+
 def results_folder(pattern, level):
-    return Path(pattern.format(name=level))
+    return level_folder(pattern, level)
 
 
 def pick_spef(report, level, results, signoff_root, corner):
     # Take sign-off's extraction only where that run read the level's present final DEF, else the flow's final one.
     # An extraction of an earlier layout no longer matches the netlist.
-    extracted = Path(signoff_root) / level / "parasitics" / f"{corner}.spef"
-    run_record = Path(signoff_root) / level / "report.json"
+    base, *elsewhere = str(signoff_root).split(";")
+    run_folder = level_folder(";".join([base + "/{name}"] + elsewhere), level)
+    extracted = run_folder / "parasitics" / f"{corner}.spef"
+    run_record = run_folder / "report.json"
     layout = Path(results) / "6_final.def"
     if extracted.is_file() and run_record.is_file() and layout.is_file():
         inputs = json.loads(run_record.read_text()).get("inputs", {})
