@@ -36,7 +36,7 @@ Runs
 ----
 
 The sign-off configuration runs the eleven tests of ``design.json`` at
-L = 8. ``make bench-lanes`` runs the same eleven on the RTL at L = 4 and 2,
+L = 8. ``make bench-lanes`` runs the same eleven on the RTL at L = 8, 4 and 2,
 with the design and the bench built with ``SHELL_LANES`` set. A run passes
 only when its last line is ``BENCH PASS``. Add ``+seed=N`` to a run to draw
 other stimulus.
@@ -62,6 +62,52 @@ arithmetic    random frames of every magnitude through all eight tiles, exact
 At L below 8, a golden case whose lane enables repeat every L lanes is
 compared with the vectors' results, and the others (about a quarter) with the
 bench arithmetic at that L.
+
+Clock gate checks
+-----------------
+
+The bench can also check that the clock gates behind the pipeline valids stay
+closed in every cycle in which the stage behind them has nothing to load.
+These checks read gate enables inside the design. The sign-off bench must not
+reach inside the design, and sign-off runs the same bench on flattened
+netlists and mutants, where these names do not exist. The checks are
+therefore built only when you define ``SHELL_GATE_CHECKS``, and only on the
+RTL. ``make bench-lanes``, which CI runs, defines it (``BENCH_DEFINES``) and
+runs all eleven tests with the checks at L = 8, 4 and 2.
+
+A gate may be open only in the cycles below, and a run fails when its enable
+is high in any other cycle. A is the edge at which a pair was accepted, i is
+a beat (0 to G - 1), and Y is the edge at which a height fill's hold ends, as
+the interface description gives it.
+
+======================  ===============================  ==============================================
+Gate                    Cycle that begins at edge        Condition
+======================  ===============================  ==============================================
+tile root gate          A + 4 to A + 25 + G              a pair on the tile, from its dispatch valid
+                                                         until its output valid has cleared
+lane stage k (1 to 4)   A + 20 + k + i                   a pair on the tile whose beat i holds the
+                                                         lane's subtriangle, and for k above 1, the
+                                                         lane's stage 1 enable k - 1 cycles earlier
+spine column c          A + 3                            a pair on tile c or c + 4
+height bank k address   A + 16 + i                       beat i of a pair read from bank k, in a group
+                                                         that holds a present subtriangle
+height bank k address   Y - 1                            a height fill of bank k
+======================  ===============================  ==============================================
+
+A gate is not checked while its test input is high, which in these runs
+happens only while its domain's reset is asserted. Pairs in flight leave the
+check when the reset reaches their domain. A pair taken in the first edges of
+a core reset may open the gates of any tile until then, and a height fill
+that meets a core reset may open its bank's gate in any cycle up to Y - 1.
+While a setting change is under way, a pair counts with the wider of the two
+levels that it may take. At L below 8 the order of a bank's P beats is free,
+so a lane counts as present when it is present in the bank's first beat, and
+the absent lanes of level 1 are checked at L = 8 only.
+
+No run of release 1.0 opens a gate outside these cycles at L = 8, 4 or 2.
+Each window above was also shifted one cycle earlier and one cycle later in a
+copy of the bench (for the root gate, each end in turn), and every such copy
+failed on release 1.0, so no window is wider than the design needs.
 
 Known misses
 ------------
@@ -119,8 +165,59 @@ top    ``height_schedule.sv:89``, a tile's    The tile's present banks are read 
                                               only power changes.
 =====  =====================================  =========================================
 
+The clock gate checks catch the four survivors that hold a gate open. Each
+was applied to a copy of the RTL and failed all eleven runs at L = 8, 4 and
+2 with the checks built:
+
+=================================  ==========================================================
+Survivor                           First failure in the idle run at L = 8
+=================================  ==========================================================
+``valid_1`` stuck at 1             tile 0 lane 0 stage 2 gate open with no beat for the stage
+``valid_2`` stuck at 1             tile 0 lane 0 stage 3 gate open with no beat for the stage
+``valid_3`` stuck at 1             tile 0 lane 0 stage 4 gate open with no beat for the stage
+``busy`` stuck at 1                tile 0 root gate open with no pair in the tile
+column 0's gate enable stuck at 1  spine column 0 gate open with no pair for tile 0 or 4
+a tile's read window never ends    height bank 0 address gate open with no read or fill due
+=================================  ==========================================================
+
+A lane that is activated for an absent subtriangle of level 1, which also
+changes only power, fails six runs at L = 8 (``levels``, ``core_reset``,
+``ring_reset``, ``ring``, ``special`` and ``golden``). The sign-off count
+above stays as it is, because its mutant runs build the bench without these
+checks.
+
 The top's draw also held the lane's round-up of a height divided by 2^eb
 with eb above 16 (``shell_lane.sv:36``), which no run reached. The arithmetic
 run now takes steep rays whose reciprocals are both 2^13, with the start
 height at every residue mod 8, so that one unit of rounding in a lane term
 shows in the codes, and catches it.
+
+Functional ECOs
+---------------
+
+ECO 1 changes the reset value of the ring's default level from 3 to 2. Its
+bench patch (``eco/eco1/02-bench-default-level.patch``) sets the bench's
+``RING_RESET_LEVEL`` to 2 and adds the checks below. ``make eco-sources``
+applies it with the RTL patch to the copy in ``build/eco1/src``, which
+``designs/shell_tester_eco1.json`` names. The patched bench passes all eleven
+runs at L = 8, 4 and 2 on the patched RTL, and fails eight of the eleven at
+L = 8 on the RTL of release 1.0.
+
+============  ================================================================
+Test          Check added by the patch
+============  ================================================================
+levels        Both resets together, with a pair of level code 0 waiting. It
+              must be accepted in the first cycle of ``pair_ready`` and be
+              answered at level 2 in every beat. Its ray and frame give other
+              intervals at level 3. The rounds then take default levels 2, 1,
+              3 and 0.
+ring_reset    Pairs of level code 0 for about 1,000 cycles across each ring
+              reset. Every pair takes either the written default or level 2 in
+              all of its beats. No pair accepted before the ring's internal
+              reset can end (7.5 ring periods after ``ring_rst_n`` rises) takes
+              level 2, every pair accepted later than five ring and five core
+              cycles after the latest end of that reset takes level 2, and no
+              pair takes the written default after one has taken level 2. A
+              capture after each ring reset must read 2, and the second round
+              writes a default of 0, which must still be taken as 3.
+============  ================================================================

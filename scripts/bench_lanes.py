@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="the memories' simulation models")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--miss", action="append", default=[], help="known miss, L:TEST:REASON")
+    parser.add_argument("--define", action="append", default=[], help="further macro of the bench, such as its own checks")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     parser.add_argument("--out", default="build/bench")
@@ -65,7 +66,7 @@ def main():
                 raise CheckError(f"known miss {lanes}:{name} names no run")
             report.step(f"known miss listed at L = {lanes}, {name}: {reason}")
         report.step(f"{len(bench['plusargs'])} bench runs at L = {', '.join(map(str, args.lanes))}, "
-                    f"{args.jobs} at a time, {len(misses)} known misses")
+                    f"{args.jobs} at a time, {len(misses)} known misses, macros: {' '.join(args.define) or 'none'}")
 
         # Build and run each test at each L, one simulator process a run
         def simulate(run):
@@ -73,8 +74,9 @@ def main():
             folder = report.work / f"lanes_{lanes}"
             folder.mkdir(parents=True, exist_ok=True)
             log = folder / f"{names[run]}.log"
-            arguments = ["--top", bench["top"], "--threads", "1", "--define", f"SHELL_LANES={lanes}", "--",
-                         models] + files + plusargs.split() + [f"+period_ns={period_ns}"]
+            defines = [word for name in [f"SHELL_LANES={lanes}"] + args.define for word in ("--define", name)]
+            arguments = ["--top", bench["top"], "--threads", "1"] + defines + ["--", models] + files \
+                + plusargs.split() + [f"+period_ns={period_ns}"]
             try:
                 code = run_tool(report, "CHECK_SIMULATE", arguments, log, args.timeout,
                                 f"the bench at L = {lanes}, {names[run]}")
