@@ -144,9 +144,9 @@ drive them from any domain. At power-up, hold
 clears every pair in flight and the event counters, keeps the memories, and
 holds ``pair_ready`` low until the ring's settings have been transferred
 again, at most five ``ring_clk`` and five ``clk`` cycles after the internal
-reset ends. A ring reset sets every lane enable and default level 3 and
-transfers them to the core, which applies them from the next pair that it
-accepts.
+reset ends. A ring reset enables every lane, sets the default level to 2
+(3 in release 1.0) and transfers them to the core, which applies them from
+the next pair that it accepts.
 
 Port budgets
 ------------

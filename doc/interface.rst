@@ -180,7 +180,8 @@ Field map
 =============================  ===========  ================================
 Stages                         Reset        Field
 =============================  ===========  ================================
-1:0                            3            default level (read and write)
+1:0                            2 (see       default level (read and write)
+                               below)
 33:2                           0            accepted pairs
 65:34                          0            ray writes
 97:66                          0            fills written
@@ -192,6 +193,9 @@ Stages                         Reset        Field
 226 + Lt + L - 1 to 226 + Lt   all ones     lane enables of tile t, bit j for
                                             lane j (read and write)
 =============================  ===========  ================================
+
+The default level resets to 2 from release 1.1, which ECO 1 made on the
+routed top. Release 1.0 resets it to 3.
 
 The counters are 32 bits and wrap. They count in the core domain and are
 cleared by a core reset. All seven are snapshot in the same core cycle. The
@@ -213,7 +217,15 @@ handshake on levels. The ring raises its request after each
 ``ring_update`` and after its own reset, and also whenever the core raises
 its own configuration request, which the core holds from the end of a core
 reset until the data has landed. The ring keeps the data stable until the
-core's acknowledge arrives. Counter snapshots cross back from the core in the
+core's acknowledge arrives.
+
+After a ring reset, the reset values (default level 2 and every lane
+enabled) land in the core at most five ``ring_clk`` cycles and five ``clk``
+cycles after the ring's internal reset ends, at the eighth ``ring_clk`` edge
+after ``ring_rst_n`` rises (the ninth if a stage resolves late). The core
+applies them from the first pair that it accepts after they land. A pair
+accepted before the ring's internal reset ends keeps the earlier settings,
+and so does every pair in flight. Counter snapshots cross back from the core in the
 same manner.
 
 Tile ports

@@ -418,7 +418,8 @@ A core reset alone:
 A ring reset alone:
 
 * sets the holding registers to their reset values (every lane enabled,
-  default level 3) and clears the ring's shift stages;
+  default level 2) and clears the ring's shift stages (release 1.0 resets
+  the default level to 3);
 * then transfers the holding registers to the core, which applies them from
   the next pair that it accepts. Pairs in flight keep their settings.
 

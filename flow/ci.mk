@@ -12,18 +12,23 @@ ci: ci-tools ci-model ci-function ci-flow ci-early ci-checks
 
 # Check that every command the steps call is installed
 ci-tools:
-	python3 scripts/check_commands.py make python3 verilator signoff klayout $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE)
+	python3 scripts/check_commands.py make python3 patch verilator signoff klayout $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE)
 
 # Reference model and its committed vectors
 ci-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 
-# Lock, design, testbench, coverage and mutants at each level, and the testbench at L = 4 and 2
+# Lock, design, testbench, coverage and mutants at each level, the testbench at L = 4 and 2, and the ECO's patched
+# testbench on its patched RTL
 ci-function:
 	signoff run signoff/shell_tester.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_function
 	signoff run signoff/shell_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tile_function
 	$(MAKE) --no-print-directory bench-lanes
+	$(MAKE) --no-print-directory eco-sources ECO=eco1
+	signoff run signoff/shell_tester_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_eco1_function
+	$(MAKE) --no-print-directory bench-lanes BENCH_DESIGN=designs/shell_tester_eco1.json CHECK_SOURCE=build/eco1/src \
+		BENCH_OUT=build/bench/eco1
 
 # Full-size flow of each level through detailed routing
 ci-flow:
@@ -39,6 +44,6 @@ ci-early:
 	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --early $(call placed_def,$(level)) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_early &&) true
 
 # Supply feed points, floorplan and scan targets, and equivalence of the last netlists
-ci-checks: check-supply-points
+ci-checks: check-supply-points check-supply-points-eco
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) &&) true

@@ -8,7 +8,7 @@ HANDOFF_LEVEL_RESULTS = $(subst {name},$(LEVEL),$(HANDOFF_RESULTS))
 HANDOFF_FOLDER = $(HANDOFF)/$(LEVEL)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL),.gds .lef _slow.lib _fast.lib _typical.lib)
 
-.PHONY: handoff handoff-level handoff-sdc handoff-pins check-supply-points
+.PHONY: handoff handoff-level handoff-sdc handoff-pins check-supply-points check-supply-points-eco
 
 # Collect every level as make signoff left it. Nothing is rebuilt here, so a missing view stops the target.
 handoff: check-supply-points
@@ -45,3 +45,6 @@ handoff-pins:
 # The static-drop analysis must read the feed points that the bump plan gives
 check-supply-points:
 	python3 scripts/supply_points.py --check
+
+check-supply-points-eco:
+	python3 scripts/supply_points.py --check --config signoff/shell_tester_eco1.toml

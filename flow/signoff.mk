@@ -6,8 +6,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-# Build and judge the tile, then the top that places it. Every step runs, and
-# the target fails at the end if any of them failed.
+# Build and judge the tile, then the top that places it, then the ECO on the top's routed database. Every step runs,
+# and the target fails at the end if any of them failed.
 signoff:
 	@failed=""; \
 	for level in shell_tile shell_tester; do \
@@ -16,5 +16,8 @@ signoff:
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level:signoff"; \
 		$(MAKE) --no-print-directory -k checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
+	$(MAKE) --no-print-directory eco ECO=eco1 || failed="$$failed eco1:build"; \
+	signoff run signoff/shell_tester_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed eco1:signoff"; \
+	$(MAKE) --no-print-directory eco-checks ECO=eco1 || failed="$$failed eco1:checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: every level, the ECO and every check passed"
