@@ -107,3 +107,9 @@ ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO) CHECK_SOURCE=$(EC
 .PHONY: eco-checks
 eco-checks:
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
+
+# Picture of the ECO'd top, drawn as the released top's is
+.PHONY: eco-picture
+eco-picture:
+	$(ECO_FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def \
+		PICTURE_FILE=$(CURDIR)/$(ECO_DIR)/$(ECO_LEVEL)_$(ECO)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)

@@ -2,16 +2,21 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := shell_tile shell_tester
-HANDOFF_RESULTS ?= build/flow/{name}/results/asap7/{name}/base
 HANDOFF_CORNERS ?= SS FF TT
-HANDOFF_LEVEL_RESULTS = $(subst {name},$(LEVEL),$(HANDOFF_RESULTS))
+
+# Release 1.1: release 1.0's tile and the top after ECO 1. An empty HANDOFF_ECO hands off release 1.0.
+HANDOFF_ECO ?= eco1
+HANDOFF_TOP_RESULTS = build/flow/shell_tester/results/asap7/shell_tester/$(or $(HANDOFF_ECO),base)
+HANDOFF_RESULTS ?= build/flow/{name}/results/asap7/{name}/base$(if $(HANDOFF_ECO),;shell_tester=$(HANDOFF_TOP_RESULTS))
+HANDOFF_LEVEL_RESULTS = $(if $(filter shell_tester,$(LEVEL)),$(HANDOFF_TOP_RESULTS),$(subst {name},$(LEVEL),build/flow/{name}/results/asap7/{name}/base))
+HANDOFF_CHECKS = $(if $(and $(HANDOFF_ECO),$(filter shell_tester,$(LEVEL))),build/checks/$(HANDOFF_ECO),$(CHECKS))
 HANDOFF_FOLDER = $(HANDOFF)/$(LEVEL)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL),.gds .lef _slow.lib _fast.lib _typical.lib)
 
 .PHONY: handoff handoff-level handoff-sdc handoff-pins check-supply-points check-supply-points-eco
 
 # Collect every level as make signoff left it. Nothing is rebuilt here, so a missing view stops the target.
-handoff: check-supply-points
+handoff: check-supply-points $(if $(HANDOFF_ECO),check-supply-points-eco)
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
@@ -31,13 +36,13 @@ handoff-level:
 	cp $(HANDOFF_LEVEL_RESULTS)/6_final.v $(HANDOFF_FOLDER)/$(LEVEL).v
 	cp $(HANDOFF_LEVEL_RESULTS)/6_final.spef $(HANDOFF_FOLDER)/$(LEVEL).spef
 	$(MAKE) --no-print-directory handoff-sdc handoff-pins
-	cp $(CHECKS)/$(LEVEL)/power_figures.txt $(HANDOFF_FOLDER)/$(LEVEL)_power.txt
+	cp $(HANDOFF_CHECKS)/$(LEVEL)/power_figures.txt $(HANDOFF_FOLDER)/$(LEVEL)_power.txt
 
 # Constraints of each mode and corner with the port references resolved, each timed again alone
 handoff-sdc:
 	python3 scripts/handoff_sdc.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(HANDOFF_RESULTS)' \
 		--mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --corners $(HANDOFF_CORNERS) \
-		--handoff $(HANDOFF) --out $(CHECKS)
+		--handoff $(HANDOFF) --out $(HANDOFF_CHECKS)
 
 handoff-pins:
 	python3 scripts/pin_order.py --def $(HANDOFF_LEVEL_RESULTS)/6_final.def --out $(HANDOFF_FOLDER)/$(LEVEL)_pin_order.txt

@@ -214,7 +214,7 @@ def parse_verilog(path, bus_widths):
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
     body = text[text.index("module"):]
-    statements = re.split(r";(?=(?:[^\\]|\\\S+\s)*?)", body)
+    statements = body.split(";")
     declaration = re.compile(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(.+)$", re.S)
     instance = re.compile(rf"^\s*(\S+)\s+({IDENTIFIER})\s*\((.*)\)\s*$", re.S)
     connection = re.compile(rf"\.({IDENTIFIER})\s*\(\s*(\{{[^}}]*\}}|[^)]*?)\s*\)", re.S)
@@ -418,9 +418,14 @@ def flop_polarity(cell, pin):
     # True where the output follows the data pin, with the scan inputs held
     outputs = []
     for data in (0, MASK):
-        values = {input_pin: SCAN_HOLD.get(input_pin, data) and MASK for input_pin in cell.inputs}
-        values.update({input_pin: data for input_pin in cell.inputs
-                       if input_pin not in cell.clocks and input_pin not in SCAN_HOLD})
+        values = {}
+        for input_pin in cell.inputs:
+            if input_pin in SCAN_HOLD:
+                values[input_pin] = SCAN_HOLD[input_pin] and MASK
+            elif input_pin in cell.clocks:
+                values[input_pin] = 0
+            else:
+                values[input_pin] = data
         state = compile_function(cell.next_state)(values, MASK)
         states = {cell.state_vars[0]: state}
         if len(cell.state_vars) > 1:
