@@ -1,8 +1,10 @@
 # Sign-off of every level
 
 SIGNOFF_JOBS ?= 8
-# Extra options of the sign-off run, such as --release --record for a release
+# Extra options of the sign-off run, such as --release --record for a release, and of the ECO's run, which takes
+# the same unless told otherwise (--record where the ECO has no recorded figures yet)
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 
@@ -17,7 +19,7 @@ signoff:
 		$(MAKE) --no-print-directory -k checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
 	$(MAKE) --no-print-directory eco ECO=eco1 || failed="$$failed eco1:build"; \
-	signoff run signoff/shell_tester_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed eco1:signoff"; \
+	signoff run signoff/shell_tester_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_FLAGS) || failed="$$failed eco1:signoff"; \
 	$(MAKE) --no-print-directory eco-checks ECO=eco1 || failed="$$failed eco1:checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level, the ECO and every check passed"
