@@ -54,22 +54,26 @@ do-synth:
 	$(FLOW) do-1_synth
 	python3 flow/common/synth_figures.py $(RESULTS)/1_2_yosys.v --json $(SYNTH_DIR)/figures.json
 
-# Layout stages, each skipped while the hash of its inputs is unchanged
+# Layout stages, each skipped while the hash of its inputs is unchanged. A stage's own settings are written before
+# its variables are read for the hash (the floorplan's outline and macro places, which the level's configuration
+# includes), so that a first build and a later call hash the same values.
 define layout_stage
 $(1): $(2)
 	@mkdir -p $(STAMPS)
+	$(6)
 	$$(FLOW) write-flow-variables FLOW_VARIABLES_FILE=$(CURDIR)/$(STAMPS)/$(1).variables
 	$(STAGE) $(1) $(3) $(2) $(RESULTS)/$(4) $(STAMPS)/$(1).variables $(5) -- $$(MAKE) --no-print-directory do-$(1)
 endef
 
-$(eval $(call layout_stage,floorplan,synth,floorplan,2_floorplan.odb,flow/$(LEVEL)/floorplan.py))
+FLOORPLAN_SETTINGS = python3 flow/$(LEVEL)/floorplan.py --synth $(SYNTH_DIR) --out $(BUILD)/floorplan.mk
+$(eval $(call layout_stage,floorplan,synth,floorplan,2_floorplan.odb,flow/$(LEVEL)/floorplan.py,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,place,floorplan,place,3_place.odb,))
 $(eval $(call layout_stage,cts,place,cts,4_cts.odb,))
 $(eval $(call layout_stage,route,cts,route,5_route.odb,))
 $(eval $(call layout_stage,finish,route,final,6_final.odb,))
 
 do-floorplan:
-	python3 flow/$(LEVEL)/floorplan.py --synth $(SYNTH_DIR) --out $(BUILD)/floorplan.mk
+	$(FLOORPLAN_SETTINGS)
 	$(FLOW) do-floorplan
 
 do-place:
