@@ -9,22 +9,47 @@ budgets, control ring and scan chains. The ports and their behaviour are
 specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
-Release    1.0
-Commit     5bceb41
-Layout     built by ``make signoff`` from a clean checkout of that
-           commit, the same as commit 53cc124's, whose sign-off run
-           recorded the figures
+Release    1.1
+Commit     7b289e7
+Layout     release 1.0's tile, and release 1.0's top after ECO 1,
+           both built by ``make signoff`` from a clean checkout of
+           that commit
 =========  =======================================================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
-levels. Later RTL changes carry the report, review or failing test that asks
-for them in their commit.
+levels, and ``rtl/`` is release 1.0's. Changes to the released design are
+made as ECOs on its routed top (``doc/eco.rst``).
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes one reset value. After a ring reset, the ring's default
+level is 2 (16 subtriangles) in place of 3, so a header with level code 0
+takes level 2 until the ring writes another default. A default of 0 written
+through the ring is still taken as 3, and a core reset alone still keeps
+the ring's settings. Release 1.0 is commit 5bceb41.
+
+The change was made as ECO 1 on release 1.0's routed top: one gate was
+added and one removed near the ring's holding registers, and twelve nets
+were routed again. No other cell moved, and the ports, pins, pin order,
+outline and clock tree are those of release 1.0. Take again every view of
+the top (``shell_tester``): its GDS, LEF, Liberty, netlist, parasitics,
+constraints and power table. The top's timing views are written again
+from the ECO'd layout, and some of their tables differ from release 1.0's
+(at the clock, reset, ring, scan and ``pair_valid`` pins). The sign-off
+slack of the top did not change. The tile is unchanged, and its views are
+those of release 1.0.
+
+The clock insertion, port-register spread and static drop that the sections
+below give were measured on release 1.0's layout. Release 1.1's sign-off and
+own checks gave the same figures for the ECO'd top.
 
 What you receive
 ----------------
 
-``make handoff`` runs after ``make signoff`` has built both levels. It
-rebuilds nothing. It copies each level's views into ``build/handoff/LEVEL``,
+``make handoff`` runs after ``make signoff`` has built both levels and the
+ECO. It rebuilds nothing, and takes the top's files from the ECO'd layout
+(``make handoff HANDOFF_ECO=`` gives release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
 writes the constraints and the pin order, and stops if any view is missing.
 The tile's views are there so that you can time the macro flat or look
 inside it. You need only the top's to place it.

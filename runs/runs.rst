@@ -26,6 +26,15 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 09-outline-and-overflow   shell_tester  global rt.                           1,028
 10-release-signoff        shell_tile    routed       +6.3    0       +6.3    0         0     5,245
 10-release-signoff        shell_tester  routed       +39.0   0       +8.7    521       0     7,469
+11-eco1                   shell_tile    DRC seed 2                                     0
+11-eco1                   shell_tile    DRC seed 3                                     0
+11-eco1                   eco1          ECO routed   +38.0   0       +8.3              0     7,469
+11-eco1                   eco1          sign-off     +39.0   0       +8.7              0     7,469
+11-eco1                   eco1          DRC seed 2                                     0
+11-eco1                   eco1          DRC seed 3                                     0
+12-release-1.1            shell_tile    routed       +6.3    0       +6.3    0         0     5,245
+12-release-1.1            shell_tester  routed       +39.0   0       +8.7    521       0     7,469
+12-release-1.1            eco1          ECO routed   +39.0   0       +8.7              0     7,469
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -38,3 +47,16 @@ tile that repairs setup once without clock reconvergence credit. The first row o
 global route with a smaller M6 and M7 reserve. The rows of record 10 are the sign-off command's slack from
 ``make signoff`` on a clean checkout, and the flow's overflow. The sign-off figures are in runs/signoff.csv
 with excerpts in runs/signoff/.
+
+The rows of record 11 are ECO 1 on the routed top (eco1, sign-off name
+shell_tester_eco1). Its first row is the ECO script's own report after the
+incremental route, the second the sign-off command's slack. The ECO routes
+only its touched nets and reports no overflow of its own: the global route
+is release 1.0's. Each DRC row is one further draw of the deck's windows
+(``signoff run --only drc --seed N``), whose DRC figure is the count of
+judged markers: 36 of the tile's 81 windows, or 308 of the top's 1,536, in
+each draw.
+
+The rows of record 12 are the sign-off command's slack from ``make signoff``
+with the release bars on a clean checkout of release 1.1, and the flow's
+overflow of release 1.0's top, which the ECO keeps.
