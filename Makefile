@@ -8,15 +8,24 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/$(LEVEL)/level.mk
 
+# A variant is a second layout of a level from the same synthesis, with settings of its own (flow/LEVEL/VARIANT.mk)
+VARIANT ?= base
 BUILD := build/flow/$(LEVEL)
-RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
-REPORTS := $(BUILD)/reports/asap7/$(LEVEL)/base
+RESULTS := $(BUILD)/results/asap7/$(LEVEL)/$(VARIANT)
+REPORTS := $(BUILD)/reports/asap7/$(LEVEL)/$(VARIANT)
+BASE_RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
+ifeq ($(VARIANT),base)
 STAMPS := $(BUILD)/stamps
+VARIANT_FLOW_VARS :=
+else
+STAMPS := $(BUILD)/stamps/$(VARIANT)
+VARIANT_FLOW_VARS := FLOW_VARIANT=$(VARIANT)
+endif
 PIN := taskset -c $(CPUS)
 
 FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/flow_targets.mk \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(VARIANT_FLOW_VARS)
 STAGE = flow/common/stage.sh
 
 .PHONY: all blocks synth floorplan place cts route finish gds views picture picture-routed timing check-floorplan clean
@@ -37,8 +46,9 @@ export SYNTH_BLACKBOXES
 
 # Views of the hardened levels that this one places
 blocks:
-	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory views LEVEL=$(block) &&) true
+	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory views LEVEL=$(block) VARIANT=base &&) true
 
+ifeq ($(VARIANT),base)
 synth: blocks
 	@mkdir -p $(STAMPS)
 	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
@@ -53,6 +63,20 @@ do-synth:
 	printf 'set scan_en_free 1\nsource %s\n' $(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 	python3 flow/common/synth_figures.py $(RESULTS)/1_2_yosys.v --json $(SYNTH_DIR)/figures.json
+else
+# A variant starts from the base's synthesis, copied unchanged
+VARIANT_NEEDS ?= synth
+synth:
+	$(MAKE) --no-print-directory $(VARIANT_NEEDS) VARIANT=base
+	@mkdir -p $(STAMPS)
+	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
+	$(STAGE) synth synth - $(RESULTS)/1_synth.odb $(STAMPS)/synth.variables \
+		$(BASE_RESULTS)/1_synth.odb $(BASE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory do-variant-synth
+
+do-variant-synth:
+	@mkdir -p $(RESULTS)
+	cp $(addprefix $(BASE_RESULTS)/,1_synth.odb 1_synth.sdc 1_2_yosys.v 1_2_yosys.sdc) $(RESULTS)/
+endif
 
 # Layout stages, each skipped while the hash of its inputs is unchanged. A stage's own settings are written before
 # its variables are read for the hash (the floorplan's outline and macro places, which the level's configuration
@@ -65,8 +89,13 @@ $(1): $(2)
 	$(STAGE) $(1) $(3) $(2) $(RESULTS)/$(4) $(STAMPS)/$(1).variables $(5) -- $$(MAKE) --no-print-directory do-$(1)
 endef
 
-FLOORPLAN_SETTINGS = python3 flow/$(LEVEL)/floorplan.py --synth $(SYNTH_DIR) --out $(BUILD)/floorplan.mk
-$(eval $(call layout_stage,floorplan,synth,floorplan,2_floorplan.odb,flow/$(LEVEL)/floorplan.py,$(FLOORPLAN_SETTINGS)))
+# A variant writes its floorplan settings under its own name, and lists further floorplan inputs of its own
+FLOORPLAN_SETTINGS = python3 flow/$(LEVEL)/floorplan.py --synth $(SYNTH_DIR) \
+	--out $(BUILD)/floorplan$(if $(VARIANT_FLOW_VARS),_$(VARIANT)).mk $(if $(VARIANT_FLOW_VARS),--variant $(VARIANT)) \
+	$(FLOORPLAN_ARGS)
+FLOORPLAN_ARGS ?=
+FLOORPLAN_INPUTS ?=
+$(eval $(call layout_stage,floorplan,synth,floorplan,2_floorplan.odb,flow/$(LEVEL)/floorplan.py $(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,place,floorplan,place,3_place.odb,))
 $(eval $(call layout_stage,cts,place,cts,4_cts.odb,))
 $(eval $(call layout_stage,route,cts,route,5_route.odb,))
@@ -107,14 +136,14 @@ views: $(VIEW_NEEDS)
 PICTURE_RESOLUTION ?= 0.1
 picture: place
 	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/3_place.def \
-		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
+		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)$(if $(VARIANT_FLOW_VARS),_$(VARIANT))_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)
 
 # Picture of the routed layout, supply straps left out so that the cells and signal wires show, about 1,000
 # pixels wide at the top
 PICTURE_ROUTED_RESOLUTION ?= 0.47
 picture-routed: finish
 	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/6_final.def \
-		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
+		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)$(if $(VARIANT_FLOW_VARS),_$(VARIANT))_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
 
 # Timing of a saved stage, with failing endpoints split by unit
 REPORT_STAGE ?= 3_place
@@ -129,7 +158,7 @@ ifeq ($(LEVEL),shell_tester)
 	python3 flow/shell_tester/check_floorplan.py --def $(RESULTS)/$(CHECK_STAGE).def \
 		--lef build/flow/shell_tile/results/asap7/shell_tile/base/views/shell_tile.lef \
 		$(foreach lib,$(SYNTH_MACRO_LIBS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(lib))).lef) \
-		--variables $(STAMPS)/place.variables
+		--variables $(STAMPS)/place.variables $(if $(CHECK_SPARES),--spares $(CHECK_SPARES))
 else
 	python3 scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS) \
 		--stage $(CHECK_STAGE) --variables $(STAMPS)/place.variables

@@ -66,6 +66,12 @@ check-flat-timing:
 	python3 scripts/flat_timing.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
 		--signoff '$(CHECK_SIGNOFF)' --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --out $(CHECKS)
 
+# Slack of a level alone, beside its margin between registers, which leaves the port budgets out
+.PHONY: register-timing
+register-timing:
+	python3 scripts/flat_timing.py --level $(LEVEL) --results '$(CHECK_RESULTS)' \
+		--signoff '$(CHECK_SIGNOFF)' --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --out $(CHECKS)
+
 check-figures:
 	python3 scripts/block_figures.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
 		--signoff '$(CHECK_SIGNOFF)' --stage $(FIGURES_STAGE) --lef $(CHECK_LEFS) --sdc $(FUNC_SDC) --out $(CHECKS)

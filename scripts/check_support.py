@@ -35,6 +35,8 @@ class Report:
         self.figures = {}
         self.inputs = {}
         self.notes = []
+        # A report-only run lists figures and judges none
+        self.report_only = False
         self.started = time.time()
 
         # Remove the last result, so that a crash leaves none behind
@@ -67,7 +69,7 @@ class Report:
     def finish(self, error=None):
         judged = [figure for figure in self.figures.values() if figure["pass"] is not None]
         failed = [key for key, figure in self.figures.items() if figure["pass"] is False]
-        if error is None and not judged:
+        if error is None and not judged and not (self.report_only and self.figures):
             error = "no figure was judged"
         passed = error is None and not failed
         record = {
@@ -84,7 +86,7 @@ class Report:
         self.path.write_text(json.dumps(record, indent=2) + "\n")
         if error:
             print(f"FAIL  {self.name} could not run: {error}", flush=True)
-        verdict = "PASS" if passed else "FAIL"
+        verdict = ("REPORTED" if self.report_only else "PASS") if passed else "FAIL"
         print(f"{self.name} on {self.level}: {verdict}, {len(judged)} figures judged, {len(failed)} failed, "
               f"written to {self.path}", flush=True)
         return 0 if passed else 1

@@ -13,7 +13,8 @@ CORNERS = ("SS", "FF")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, help="the level that places the blocks")
-    parser.add_argument("--blocks", nargs="+", required=True, help="hardened levels that it places")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened levels that it places; with none, the "
+                        "level alone is timed and its slack reported, not judged, since sign-off judges it")
     parser.add_argument("--results", required=True, help="results folder of a level, with {name} for its name")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's output folder")
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC of the level")
@@ -32,10 +33,13 @@ def main():
         netlist = Netlist(paths)
         if args.level not in netlist.modules:
             raise CheckError(f"no module {args.level} in {paths[-1]}")
-        instances = block_instances(netlist, args.level, args.blocks)
-        if not instances:
+        instances = block_instances(netlist, args.level, args.blocks) if args.blocks else []
+        if args.blocks and not instances:
             raise CheckError(f"{args.level} places none of {' '.join(args.blocks)}")
         report.step(f"{len(instances)} blocks: {' '.join(name for name, _ in instances)}")
+        if not args.blocks:
+            report.report_only = True
+            report.note(f"{args.level} alone: its slack is reported, not judged, since sign-off judges it")
 
         # Time every mode at both corners, each in a session of its own
         for corner in CORNERS:
@@ -52,12 +56,15 @@ def main():
                 report.step(f"{mode} at {corner}: {result['unannotated_unloaded']} drivers without parasitics, "
                             "none of them loaded")
                 for side in ("setup", "hold"):
-                    report.judge(f"{side}_wns_{mode}_{corner}", result[f"{side}_wns"], result[f"{side}_wns"] >= 0,
-                                 ">= 0", "ps")
+                    if args.blocks:
+                        report.judge(f"{side}_wns_{mode}_{corner}", result[f"{side}_wns"],
+                                     result[f"{side}_wns"] >= 0, ">= 0", "ps")
+                    else:
+                        report.info(f"{side}_wns_{mode}_{corner}", result[f"{side}_wns"], "ps")
                     report.info(f"{side}_tns_{mode}_{corner}", result[f"{side}_tns"], "ps")
                     report.info(f"{side}_between_registers_{mode}_{corner}", result[f"{side}_between_registers"], "ps")
 
-    return run_check(args.level, "flat_timing", args.out, body)
+    return run_check(args.level, "flat_timing" if args.blocks else "register_timing", args.out, body)
 
 
 if __name__ == "__main__":

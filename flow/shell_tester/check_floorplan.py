@@ -57,7 +57,9 @@ def read_def(path):
 
     nets = {}
     for tokens in statements(text, "NETS"):
-        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(tokens))
+        # Connections come before the first option, and routed wires after it
+        head = tokens[:tokens.index("+")] if "+" in tokens else tokens
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(head))
         nets[tokens[1]] = members
     return die, components, pins, nets
 
@@ -75,6 +77,17 @@ def read_sizes(lefs):
     return sizes
 
 
+FIXED_CACHE = {}
+
+
+def token_fixed(path, name):
+    # Tell from the DEF text whether a component is FIXED
+    if path not in FIXED_CACHE:
+        text = Path(path).read_text()
+        FIXED_CACHE[path] = {tokens[1] for tokens in statements(text, "COMPONENTS") if "FIXED" in tokens}
+    return name in FIXED_CACHE[path]
+
+
 def extent(place, size):
     x, y, orient = place
     width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
@@ -86,6 +99,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed layout")
     parser.add_argument("--lef", action="append", required=True, help="abstracts of the tile and the SRAMs")
     parser.add_argument("--variables", help="NAME=value lines of the flow's settings")
+    parser.add_argument("--spares", type=int, help="spare gates that the floorplan places")
     args = parser.parse_args()
 
     failures = []
@@ -165,6 +179,30 @@ def main():
         drivers = [components.get(inst, ("",))[0] for inst, pin in out[0] if inst != "PIN"] if out else []
         check(bool(drivers) and not any(master.startswith("TIE") for master in drivers),
               f"scan_out[{bit}] is driven by the chain, not by a tie cell")
+
+    # Spare gates fixed in place, every input on a tie net of the spares, every output open
+    if args.spares is not None:
+        spares = {name: value for name, value in components.items() if name.startswith("spare_")}
+        ties = {name for name, (master, _) in spares.items() if master.startswith("TIELO")}
+        gates = {name: value for name, value in spares.items() if name not in ties}
+        check(len(gates) == args.spares, f"{len(gates)} spare gates, wanted {args.spares}")
+        check(all(place is not None for _, place in spares.values())
+              and all(token_fixed(args.layout, name) for name in spares), f"{len(spares)} spare and tie cells fixed")
+        pins_of = {}
+        for net, members in nets.items():
+            for inst, pin in members:
+                if inst in spares:
+                    pins_of.setdefault(inst, []).append((pin, net))
+        bad = []
+        for name in sorted(gates):
+            for pin, net in pins_of.get(name, []):
+                drivers = [inst for inst, _ in nets[net] if inst in ties]
+                others = [inst for inst, _ in nets[net] if inst not in spares]
+                if pin in ("Y", "Z", "ZN") or not drivers or others:
+                    bad.append(f"{name}/{pin} on {net}")
+            if not pins_of.get(name):
+                bad.append(f"{name} has no tied input")
+        check(not bad, f"spare gates tied and open ({len(bad)} faults{': ' + ', '.join(bad[:5]) if bad else ''})")
 
     # Routing layers of the flow
     if args.variables:

@@ -68,3 +68,6 @@ export SETUP_SLACK_MARGIN = 0
 # Reports
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
+
+# Settings of a variant, after the base's
+-include $(LEVEL_DIR)/$(FLOW_VARIANT).mk

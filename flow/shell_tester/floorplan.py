@@ -289,16 +289,52 @@ def pin_regions(layout, tile_size, lanes):
     return regions
 
 
-def write_outputs(fragment, layout, places, regions):
+def read_pins(def_path):
+    # Take each signal pin's layer and rectangle from a DEF's PINS section, in database units
+    pins = []
+    inside = False
+    name = None
+    layer = None
+    rect = None
+    for line in Path(def_path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["PINS"]:
+            inside = True
+            continue
+        if words[:2] == ["END", "PINS"]:
+            break
+        if not inside or not words:
+            continue
+        if words[0] == "-":
+            name = words[1].replace("\\", "")
+            layer = None
+            rect = None
+            if "SPECIAL" in words:
+                name = None
+        elif name and words[:2] == ["+", "LAYER"]:
+            layer = words[2]
+            rect = [int(words[4]), int(words[5]), int(words[8]), int(words[9])]
+        elif name and words[0] == "+" and words[1] in ("PLACED", "FIXED"):
+            if words[6] != "N" or rect is None:
+                sys.exit(f"floorplan: pin {name} in {def_path} is not a single rectangle placed N")
+            x, y = int(words[3]), int(words[4])
+            pins.append((name, layer, rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
+            name = None
+    if not pins:
+        sys.exit(f"floorplan: no signal pins in {def_path}")
+    return pins
+
+
+def write_outputs(fragment, layout, places, regions, stem="shell_tester", held_pins=None):
     folder = fragment.parent.absolute()
     folder.mkdir(parents=True, exist_ok=True)
-    macros = folder / "shell_tester_macros.tcl"
+    macros = folder / f"{stem}_macros.tcl"
     lines = ["# Shell tester macro places", ""]
     for name, x, y, orient in places:
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
     macros.write_text("\n".join(lines) + "\n")
 
-    pins = folder / "shell_tester_pins.tcl"
+    pins = folder / f"{stem}_pins.tcl"
     lines = ["# Shell tester pin regions", ""]
     for side, low, high, names in regions:
         joined = " ".join("{" + name + "}" for name in names)
@@ -307,11 +343,17 @@ def write_outputs(fragment, layout, places, regions):
 
     die = " ".join(f"{value:.3f}" for value in layout["die"])
     core = " ".join(f"{value:.3f}" for value in layout["core"])
-    fragment.write_text(
-        f"export DIE_AREA = {die}\n"
-        f"export CORE_AREA = {core}\n"
-        f"export MACRO_PLACEMENT_TCL = {macros}\n"
-        f"export PRE_IO_PLACEMENT_TCL = {pins}\n")
+    text = (f"export DIE_AREA = {die}\n"
+            f"export CORE_AREA = {core}\n"
+            f"export MACRO_PLACEMENT_TCL = {macros}\n"
+            f"export PRE_IO_PLACEMENT_TCL = {pins}\n")
+
+    # Pins held at an earlier layout's places, one line each: name, layer and rectangle in database units
+    if held_pins:
+        held = folder / f"{stem}_held_pins.txt"
+        held.write_text("".join(" ".join(str(value) for value in pin) + "\n" for pin in held_pins))
+        text += f"export HELD_PINS = {held}\n"
+    fragment.write_text(text)
 
 
 def main():
@@ -320,6 +362,8 @@ def main():
     parser.add_argument("--out", required=True, help="make fragment to write")
     parser.add_argument("--tile-lef", default=TILE_LEF, help="abstract of the tile")
     parser.add_argument("--platform", default=PLATFORM_DIR)
+    parser.add_argument("--variant", help="name of a layout variant, which writes its scripts under its own name")
+    parser.add_argument("--hold-pins", help="DEF whose signal pins the variant keeps")
     args = parser.parse_args()
 
     netlist = Path(args.synth) / "netlist.v"
@@ -349,7 +393,11 @@ def main():
     places = macro_places(layout, tiles, headers, heights, ray, tile_size, masters[BANK_MASTER],
                           masters[RAY_MASTER], input_edge)
     regions = pin_regions(layout, tile_size, read_lanes(netlist))
-    write_outputs(Path(args.out), layout, places, regions)
+    stem = f"shell_tester_{args.variant}" if args.variant else "shell_tester"
+    held_pins = read_pins(args.hold_pins) if args.hold_pins else None
+    write_outputs(Path(args.out), layout, places, regions, stem, held_pins)
+    if held_pins:
+        print(f"floorplan: {len(held_pins)} pins held from {args.hold_pins}")
 
     die = layout["die"]
     print(f"floorplan: tile {tile_size[0]:.3f} x {tile_size[1]:.3f} um, inputs on its {input_edge} edge")

@@ -8,3 +8,13 @@ SHIFT_SDC = flow/constraints/shell_tester_shift.sdc
 SYNTH_BLACKBOXES = shell_tile
 SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+# Second base: the same synthesis, with release 1.0's pins held from its final layout
+ifeq ($(VARIANT),rev2)
+VARIANT_NEEDS = finish
+FLOORPLAN_ARGS = --hold-pins $(BASE_RESULTS)/6_final.def
+FLOORPLAN_INPUTS = $(BASE_RESULTS)/6_final.def
+
+# Nine spare modules of 13 gates (doc/floorplan.rst)
+CHECK_SPARES = 117
+endif
