@@ -205,7 +205,7 @@ foreach cluster $clusters {
                 set inst_name spare_${name}_tie_$tie_index
                 incr tie_index
                 set inst [odb::dbInst_create $block $master $inst_name]
-                set net [odb::dbNet_create $block $inst_name]
+                set net [odb::dbNet_create $block ${inst_name}_low]
                 $net setSigType SIGNAL
                 foreach mterm [$master getMTerms] {
                     if {[$mterm getSigType] eq "SIGNAL"} {
