@@ -81,11 +81,112 @@ register, a macro or a port, changes an output port's cone, or needs a
 constant, which the layout has no tie cell for. Such a change needs a new
 layout of the top, or a script of its own.
 
-The released top has no spare cells, so every ECO places new cells and is
-an all-layer change. The router may also move a few wires of neighbouring
-nets while it routes the touched ones. The sign-off configuration's
+The released top has no spare cells, so every ECO on it places new cells
+and is an all-layer change. The router may also move a few wires of
+neighbouring nets while it routes the touched ones. The sign-off configuration's
 ``[frozen]`` table keeps ports, pins, pin order, outline, placement and the
 clock tree, and lists the removed gates under ``except``.
+
+Metal-only ECOs
+---------------
+
+The second layout of the top (``rev2``) carries clusters of spare cells, and
+an ECO on it can be made in the metal and via layers alone. Every cell,
+fill included, then keeps its master and place, and the masks of the base
+layers stay as they are. You choose the mode by the base that the ECO starts
+from::
+
+    make eco ECO=eco1 ECO_BASE=rev2
+
+``ECO_BASE`` defaults to ``VARIANT``, so ``make eco ECO=eco1 VARIANT=rev2``
+does the same. An ECO on any base other than ``base`` is metal-only unless
+you set ``ECO_MODE=all``. It uses the same patches and the same synthesis as
+the all-layer ECO and is built as the flow variant ``rev2_eco1``, with its
+own folder ``build/rev2_eco1``. ``make eco ECO=eco1`` still makes release 1.1's
+all-layer ECO on the released top.
+
+The floorplan script of ``rev2`` places the spares by this convention:
+
+=============================  ==============================================
+Instance                       Content
+=============================  ==============================================
+``spare_<cluster>_<n>``        a spare gate: ``INVx2``, ``BUFx4``,
+                               ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+                               ``OR2x2``, ``XOR2x1``, ``AO21x1``,
+                               ``OA21x2``, ``AO22x1``, ``AO221x1`` or
+                               ``AO33x2`` (each ``_ASAP7_75t_L``)
+``spare_<cluster>_tie_<n>``    a ``TIELOx1_ASAP7_75t_L`` that drives the net
+                               ``spare_<cluster>_tie_<n>_low``
+=============================  ==============================================
+
+Spares and ties are fixed and carry ``dont_touch``. A spare is free while
+every input sits on a tie net and its output has no net. The comparison
+reads the spares from the base's final netlist (``ECO_SPARES``, by default
+``spare_*``), so the patch list never names a cell by hand.
+
+Mapping the cone onto spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison finds the changed cone as in an all-layer ECO and then maps
+each copied gate onto a free spare, starting at the endpoint and working back
+to the cone's inputs. A spare fits a gate when its Liberty function equals
+the gate's under some order of the gate's inputs, with any spare input that
+the gate does not need left low on its tie. Where no free spare fits, a
+spare of the inverse function followed by a spare inverter is taken. Among
+the spares that fit, the comparison takes the one with the smallest sum of
+distances to the nearest pin of each of the gate's nets in the base's DEF.
+Where the spare set has no type that fits, the comparison stops and names
+the gate type, for example::
+
+    eco_diff: the spare set cannot take gate type AO33x2_ASAP7_75t_L (_35683_): none of AND2x2_ASAP7_75t_L, ...
+
+The old gates stay in place. The moved endpoint pins leave them, so the old
+cone drives nets without a load. ``changes.txt`` lists the spares used, the
+gates left in place and the free buffers and inverters that remain for
+timing repair.
+
+Applying the change
+~~~~~~~~~~~~~~~~~~~
+
+``flow/eco/eco_apply.tcl`` takes the mode from the patch list. In a
+metal-only change it removes no fill and places nothing. It checks that
+each spare is still free, lifts ``dont_touch`` from it and its tie net,
+moves the spare's inputs from the tie net to the cone's nets and connects
+its output. The touched nets are the cone's nets, the moved endpoints' old
+nets and the tie nets that lost a load. Their wires are cleared with
+``odb::dbWire_destroy`` inside an incremental global route, and the router
+then routes them. If the router stops on a pin without an access point
+(DRT-1231) of a net that was not touched, the script clears that net's wires
+too and routes once more, because the old wires can block the pin.
+
+The moved endpoints are timed against the flow's margins (0 ps setup and
+10 ps hold). Where one misses a margin, the script puts the nearest free
+spare buffer, or the two nearest free spare inverters, in front of that
+endpoint and times it again, up to four times. It never runs the flow's
+repair, which adds cells. The script stops with an error if:
+
+- any cell was added, removed or moved, or changed its master or placement
+  status, fill included;
+- a spare in the patch list is no longer free;
+- any net is unrouted;
+- any slack is negative, or a moved endpoint still misses a margin after
+  four spare buffers.
+
+The log (``eco.log`` of the variant) gives the worst setup and hold slack at
+each corner before and after the change, every rerouted net and every spare
+used. The final report, GDS merge and views then run on the variant as for
+an all-layer ECO.
+
+The router also moves the wires of a few nets that the change did not
+touch, while it clears its markers around the new wires. ECO 1 rerouted
+8 touched nets and moved the wires of 4 more (run record 14). The script
+does not hold those wires.
+
+A metal-only ECO needs a sign-off configuration of its own.
+``signoff/shell_tester_rev2_eco1.toml`` starts its ``[frozen]`` table from
+``rev2``'s final DEF and keeps ``placement`` and ``base_layers`` as well as
+the ports, pins, pin order, outline and clock tree. The used spares are not
+listed under ``except``, because no cell changes its master or place.
 
 Checks
 ------

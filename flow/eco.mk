@@ -2,14 +2,29 @@
 
 ECO ?= eco1
 ECO_LEVEL = shell_tester
-ECO_DIR = build/$(ECO)
-ECO_SRC = $(ECO_DIR)/src
+
+# Start database: the released top (base) or another layout variant of it, such as rev2 with its spare cells. An
+# ECO on any other base is metal-only unless told otherwise, and is built as the variant BASE_ECO.
+ECO_BASE ?= $(VARIANT)
+ECO_MODE ?= $(if $(filter base,$(ECO_BASE)),all,metal)
+ECO_VARIANT = $(if $(filter base,$(ECO_BASE)),$(ECO),$(ECO_BASE)_$(ECO))
+ifeq ($(filter all metal,$(ECO_MODE)),)
+$(error ECO_MODE is all or metal, not $(ECO_MODE))
+endif
+
+# Spare cells and their ties, by the floorplan's naming
+ECO_SPARES = spare_*
+ECO_DIFF_MODE = $(if $(filter metal,$(ECO_MODE)),--spares '$(ECO_SPARES)')
+
+ECO_DIR = build/$(ECO_VARIANT)
+# The patched sources depend on the patches alone, so every base shares them
+ECO_SRC = build/$(ECO)/src
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_START = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
-ECO_RESULTS = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO)
+ECO_START = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO_BASE)
+ECO_RESULTS = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO_VARIANT)
 ECO_TILE_VIEWS = build/flow/shell_tile/results/asap7/shell_tile/base/views
-ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO)
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
 # Cell views for the comparison: the slow corner's functions and the macros' pins
 ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -19,9 +34,9 @@ ECO_LEFS = $(foreach name,fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms
 
 .PHONY: eco eco-sources eco-stages eco-synth eco-diff eco-apply eco-finish eco-gds eco-views
 
-# Build the released top, then the ECO on its routed database
+# Build the start database, then the ECO on it
 eco:
-	$(MAKE) --no-print-directory gds LEVEL=$(ECO_LEVEL)
+	$(MAKE) --no-print-directory gds LEVEL=$(ECO_LEVEL) $(if $(filter-out base,$(ECO_BASE)),VARIANT=$(ECO_BASE))
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory eco-views LEVEL=$(ECO_LEVEL)
 
@@ -55,7 +70,8 @@ do-eco-synth:
 
 # Compare the new netlist with the routed database, register by register, and write the patch list
 eco-diff: eco-synth
-	$(STAGE) diff synth synth $(ECO_DIR)/changes.tcl $(ECO_STAMPS)/synth.variables \
+	@printf '%s\n' $(foreach V,ECO_BASE ECO_MODE ECO_SPARES,'$V=$($V)') > $(ECO_STAMPS)/diff.variables
+	$(STAGE) diff synth synth $(ECO_DIR)/changes.tcl $(ECO_STAMPS)/diff.variables \
 		flow/eco/eco_diff.py $(ECO_START)/6_final.v $(ECO_START)/6_final.def build/flow/$(ECO_LEVEL)/synth/registers.tsv \
 		$(ECO_TILE_VIEWS)/shell_tile.lef -- $(MAKE) --no-print-directory do-eco-diff
 
@@ -63,9 +79,11 @@ do-eco-diff:
 	python3 flow/eco/eco_diff.py --new $(ECO_DIR)/synth/netlist.v --new-registers $(ECO_DIR)/synth/registers.tsv \
 		--start $(ECO_START)/6_final.v --start-registers build/flow/$(ECO_LEVEL)/synth/registers.tsv \
 		--start-def $(ECO_START)/6_final.def --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
-		--inserted 'scan_in*' 'scan_out*' --prefix $(ECO) --tcl $(ECO_DIR)/changes.tcl --report $(ECO_DIR)/changes.txt
+		--inserted 'scan_in*' 'scan_out*' --prefix $(ECO) --tcl $(ECO_DIR)/changes.tcl --report $(ECO_DIR)/changes.txt \
+		$(ECO_DIFF_MODE)
 
-# Apply the patch list to the routed database: new cells placed, touched nets routed again
+# Apply the patch list to the routed database: new cells placed, or spares wired in a metal-only change, and the
+# touched nets routed again
 eco-apply: eco-diff
 	$(ECO_FLOW) write-flow-variables FLOW_VARIABLES_FILE=$(CURDIR)/$(ECO_STAMPS)/apply.variables
 	$(STAGE) apply route diff $(ECO_RESULTS)/6_1_fill.odb $(ECO_STAMPS)/apply.variables \
@@ -99,10 +117,10 @@ eco-views: eco-gds
 		--out $(ECO_RESULTS)/views/$(ECO_LEVEL).gds
 
 # The project's own checks on the ECO'd top, with release 1.0's tile and the patched sources
-ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO) CHECK_SOURCE=$(ECO_SRC) \
+ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO_VARIANT) CHECK_SOURCE=$(ECO_SRC) \
 	CHECK_DESIGN=designs/$(ECO_LEVEL)_$(ECO).json CHECK_LEVEL_RESULTS=$(ECO_RESULTS) \
 	CHECK_RESULTS='build/flow/{name}/results/asap7/{name}/base;$(ECO_LEVEL)=$(ECO_RESULTS)' \
-	CHECK_SIGNOFF='build/signoff;$(ECO_LEVEL)=build/signoff/$(ECO_LEVEL)_$(ECO)'
+	CHECK_SIGNOFF='build/signoff;$(ECO_LEVEL)=build/signoff/$(ECO_LEVEL)_$(ECO_VARIANT)'
 
 .PHONY: eco-checks
 eco-checks:
@@ -112,4 +130,4 @@ eco-checks:
 .PHONY: eco-picture
 eco-picture:
 	$(ECO_FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def \
-		PICTURE_FILE=$(CURDIR)/$(ECO_DIR)/$(ECO_LEVEL)_$(ECO)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
+		PICTURE_FILE=$(CURDIR)/$(ECO_DIR)/$(ECO_LEVEL)_$(ECO_VARIANT)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import math
 import re
 import sys
@@ -472,6 +473,65 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# Spare cells of a metal-only change
+class Spare:
+    def __init__(self, name, master, place):
+        self.name = name
+        self.master = master
+        self.place = place
+
+
+def find_spares(start, cells, pattern, places):
+    # A spare is free while every input sits on a tie-low net and its output has no net. Only tie-low cells count,
+    # because the mapping leaves a spare's unused inputs on their tie and takes them as low.
+    ties = set()
+    for name, (master, pins) in start.netlist.instances.items():
+        cell = cells.get(master)
+        if fnmatch.fnmatchcase(name, pattern) and cell is not None and not cell.inputs \
+                and all(function == "0" for function in cell.outputs.values()):
+            ties.update(pins[pin] for pin in cell.outputs if pin in pins)
+    free = []
+    for name, (master, pins) in sorted(start.netlist.instances.items()):
+        cell = cells.get(master)
+        if not fnmatch.fnmatchcase(name, pattern) or cell is None or cell.kind != "comb" or not cell.inputs:
+            continue
+        if len(cell.outputs) != 1 or name not in places:
+            continue
+        if all(pins.get(pin) in ties for pin in cell.inputs) and not any(pin in pins for pin in cell.outputs):
+            free.append(Spare(name, master, places[name]))
+    return free
+
+
+def spare_fit(gate, spare):
+    # Find an order of the spare's inputs under which it computes the gate's function, or its inverse, with the
+    # spare's other inputs left low on their tie. Give the pin map and whether the output is inverted.
+    if len(gate.outputs) != 1 or len(spare.outputs) != 1 or len(gate.inputs) > len(spare.inputs):
+        return None
+    rows = 1 << len(gate.inputs)
+    mask = (1 << rows) - 1
+    patterns = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(len(gate.inputs))]
+    target = compile_function(next(iter(gate.outputs.values())))(dict(zip(gate.inputs, patterns)), mask)
+    function = compile_function(next(iter(spare.outputs.values())))
+    inverted = None
+    for chosen in itertools.permutations(spare.inputs, len(gate.inputs)):
+        values = {pin: 0 for pin in spare.inputs}
+        values.update(zip(chosen, patterns))
+        value = function(values, mask)
+        if value == target:
+            return dict(zip(gate.inputs, chosen)), False
+        if value == ~target & mask and inverted is None:
+            inverted = dict(zip(gate.inputs, chosen)), True
+    return inverted
+
+
+def unary_kind(cell):
+    # Buffer or inverter, by the function of a one-input cell
+    if cell.kind != "comb" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+        return None
+    value = compile_function(next(iter(cell.outputs.values())))({cell.inputs[0]: 0b10}, 0b11)
+    return {0b10: "buffer", 0b01: "inverter"}.get(value)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
@@ -486,6 +546,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new instance and net names")
     parser.add_argument("--tcl", required=True, help="patch list for the layout script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="names of the start's spare cells and their ties; makes the change metal-only")
     args = parser.parse_args()
 
     print("eco_diff: reading views")
@@ -622,6 +684,91 @@ def main():
                 load_count[pins[pin]] -= 1
                 pending.append(pins[pin])
 
+    # Map the copied gates onto the nearest free spares, leaving the old gates in place
+    used_spares = []
+    repair_spares = []
+    if args.spares:
+        free = find_spares(start, cells, args.spares, places)
+        spare_types = sorted({spare.master for spare in free})
+        print(f"eco_diff: {len(free)} free spares of {len(spare_types)} types")
+        gate_pins = defaultdict(dict)
+        net_places = defaultdict(list)
+        for instance, pin, net, _is_output in connections:
+            gate_pins[instance][pin] = net
+        for name, _pin, _old_net, net, _key in moves:
+            net_places[net].append(places.get(name))
+
+        def net_distance(net, place):
+            # Distance from a place to the nearest pin of a net, in the start or among the spares chosen so far
+            candidates = list(net_places.get(net, []))
+            if net in start.driver:
+                candidates.append(places.get(start.driver[net][0]))
+            candidates.extend(places.get(name) for name, _pin in start.loads.get(net, []))
+            distances = [abs(x - place[0]) + abs(y - place[1]) for x, y in filter(None, candidates)]
+            return min(distances, default=0)
+
+        def nearest(spares, nets):
+            return min(spares, key=lambda spare: (sum(net_distance(net, spare.place) for net in nets), spare.name))
+
+        taken = set()
+        mapped = []
+        fits = {}
+        for instance, master, source, _target in reversed(new_cells):
+            for spare_master in spare_types:
+                if (master, spare_master) not in fits:
+                    fits[(master, spare_master)] = spare_fit(cells[master], cells[spare_master])
+            direct = [spare for spare in free if spare.name not in taken
+                      and fits[(master, spare.master)] and not fits[(master, spare.master)][1]]
+            inverted = [spare for spare in free if spare.name not in taken
+                        and fits[(master, spare.master)] and fits[(master, spare.master)][1]]
+            inverters = [spare for spare in free if spare.name not in taken and unary_kind(cells[spare.master]) == "inverter"]
+            nets = list(gate_pins[instance].values())
+            if direct:
+                choice = nearest(direct, nets)
+                inverter = None
+            elif inverted and inverters:
+                choice = nearest(inverted, nets)
+                inverter = nearest(inverters, [net for pin, net in gate_pins[instance].items() if pin in cells[master].outputs])
+            elif any(fits[(master, spare_master)] for spare_master in spare_types):
+                raise EcoError(f"no free spare is left for gate {source} of type {master}: every spare that takes it "
+                               f"is used (types {', '.join(spare_types)})")
+            else:
+                raise EcoError(f"the spare set cannot take gate type {master} ({source}): none of "
+                               f"{', '.join(spare_types)} computes its function, or its inverse with a spare inverter, "
+                               f"under any order of its inputs")
+            taken.add(choice.name)
+            pin_map, _flag = fits[(master, choice.master)]
+            for net in nets:
+                net_places[net].append(choice.place)
+            if inverter is not None:
+                taken.add(inverter.name)
+            mapped.append((instance, master, source, choice, pin_map, inverter))
+
+        # Rewrite the connections onto the spares' pins, with an inverter after a spare of the inverse function
+        spare_connections = []
+        for instance, master, source, choice, pin_map, inverter in reversed(mapped):
+            used_spares.append((choice, instance, master, source))
+            spare_output = next(iter(cells[choice.master].outputs))
+            for pin, net in gate_pins[instance].items():
+                if pin in pin_map:
+                    spare_connections.append((choice.name, pin_map[pin], net, False))
+                elif inverter is None:
+                    spare_connections.append((choice.name, spare_output, net, True))
+                else:
+                    middle = f"{args.prefix}_net_{len(new_nets)}"
+                    new_nets.append(middle)
+                    used_spares.append((inverter, instance, master, source))
+                    spare_connections.append((choice.name, spare_output, middle, True))
+                    spare_connections.append((inverter.name, cells[inverter.master].inputs[0], middle, False))
+                    spare_connections.append((inverter.name, next(iter(cells[inverter.master].outputs)), net, True))
+        connections = spare_connections
+        new_cells = []
+        used = {spare.name for spare, *_rest in used_spares}
+        for spare in free:
+            kind = unary_kind(cells[spare.master])
+            if kind and spare.name not in used:
+                repair_spares.append((spare, kind, cells[spare.master].inputs[0], next(iter(cells[spare.master].outputs))))
+
     # Write the patch list for the layout script
     escaped = start.netlist.escaped
     created = set(new_nets)
@@ -629,11 +776,25 @@ def main():
     def database_net(net):
         return net if net in created else tcl_name(net, escaped)
 
+    # The old gates stay in a metal-only change, with their output nets left without a load
+    kept_cells = []
+    if args.spares:
+        kept_cells, dead_cells, dead_nets = dead_cells, [], []
+
     lines = [f"# Patch list written by flow/eco/eco_diff.py from {args.new} and {args.start}", ""]
+    lines.append(f"set eco_mode {'metal' if args.spares else 'all'}")
+    lines.append(f"set eco_prefix {args.prefix}")
     lines.append("set eco_new_cells {")
     for instance, master, source, target in new_cells:
         x, y = target if target else (0, 0)
         lines.append(f"  {{{instance} {master} {x} {y}}}")
+    lines.append("}")
+    lines.append("set eco_spares {")
+    lines.extend(f"  {{{spare.name} {spare.master}}}" for spare, *_rest in used_spares)
+    lines.append("}")
+    lines.append("set eco_repair_spares {")
+    lines.extend(f"  {{{spare.name} {kind} {input_pin} {output_pin}}}"
+                 for spare, kind, input_pin, output_pin in repair_spares)
     lines.append("}")
     lines.append("set eco_new_nets {")
     lines.extend(f"  {net}" for net in new_nets)
@@ -652,6 +813,9 @@ def main():
     lines.append("}")
     lines.append("set eco_dead_nets {")
     lines.extend(f"  {tcl_word(tcl_name(net, escaped))}" for net in dead_nets)
+    lines.append("}")
+    lines.append("set eco_kept_cells {")
+    lines.extend(f"  {tcl_word(tcl_name(name, escaped))}" for name, _master in kept_cells)
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
@@ -674,11 +838,21 @@ def main():
     for name, master in dead_cells:
         report.append(f"  {name} {master}")
     report.append(f"Nets removed: {len(dead_nets)}")
-    spares = defaultdict(int)
-    for _instance, master, _source, _target in new_cells:
-        spares[re.sub(r"x\w*_ASAP7_75t_\w+$", "", master)] += 1
-    report.append("Spare cells a metal-only change would need: " +
-                  (", ".join(f"{count} {function}" for function, count in sorted(spares.items())) or "none"))
+    if args.spares:
+        report.append(f"Spare cells used: {len(used_spares)}")
+        for spare, instance, master, source in used_spares:
+            report.append(f"  {spare.name} {spare.master} at ({spare.place[0] / 1000:.3f}, {spare.place[1] / 1000:.3f}) "
+                          f"um for {instance} (copy of {source} {master})")
+        report.append(f"Cells left in place without a load: {len(kept_cells)}")
+        for name, master in kept_cells:
+            report.append(f"  {name} {master}")
+        report.append(f"Free buffer and inverter spares for timing repair: {len(repair_spares)}")
+    else:
+        spares = defaultdict(int)
+        for _instance, master, _source, _target in new_cells:
+            spares[re.sub(r"x\w*_ASAP7_75t_\w+$", "", master)] += 1
+        report.append("Spare cells a metal-only change would need: " +
+                      (", ".join(f"{count} {function}" for function, count in sorted(spares.items())) or "none"))
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
 
