@@ -18,7 +18,7 @@ while {[gets $source line] >= 0} {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus FIRM
     incr held
 }
 close $source
