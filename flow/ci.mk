@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 12
 CI_OUT := build/signoff
 CI_LEVELS := shell_tile shell_tester
-placed_def = build/flow/$(1)/results/asap7/$(1)/base/3_place.def
+placed_def = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)/3_place.def
 
 .PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks
 
@@ -29,6 +29,8 @@ ci-function:
 	signoff run signoff/shell_tester_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_eco1_function
 	$(MAKE) --no-print-directory bench-lanes BENCH_DESIGN=designs/shell_tester_eco1.json CHECK_SOURCE=build/eco1/src \
 		BENCH_OUT=build/bench/eco1
+	signoff run signoff/shell_tester_rev2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_function
+	signoff run signoff/shell_tester_rev2_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_eco1_function
 
 # Full-size flow of each level through detailed routing
 ci-flow:
@@ -37,13 +39,20 @@ ci-flow:
 	$(MAKE) --no-print-directory views LEVEL=shell_tile
 	$(MAKE) --no-print-directory finish LEVEL=shell_tester
 	$(MAKE) --no-print-directory timing LEVEL=shell_tester REPORT_STAGE=6_final
+	$(MAKE) --no-print-directory finish LEVEL=shell_tester VARIANT=rev2
+	$(MAKE) --no-print-directory timing LEVEL=shell_tester VARIANT=rev2 REPORT_STAGE=6_final
 	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) &&) true
+	python3 scripts/check_flow_results.py --level shell_tester --variant rev2
 
 # Constraints and taps of each placed level
 ci-early:
 	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --early $(call placed_def,$(level)) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_early &&) true
+	signoff run signoff/shell_tester_rev2.toml --early $(call placed_def,shell_tester,rev2) -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/ci_shell_tester_rev2_early
 
 # Supply feed points, floorplan and scan targets, and equivalence of the last netlists
 ci-checks: check-supply-points check-supply-points-eco
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) &&) true
+	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev2
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) &&) true
+	$(MAKE) --no-print-directory equiv LEVEL=shell_tester VARIANT=rev2

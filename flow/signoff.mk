@@ -5,11 +5,14 @@ SIGNOFF_JOBS ?= 8
 # the same unless told otherwise (--record where the ECO has no recorded figures yet)
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+# The second base and its metal-only ECO take the same unless told otherwise
+SIGNOFF_REV2_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 
-# Build and judge the tile, then the top that places it, then the ECO on the top's routed database. Every step runs,
-# and the target fails at the end if any of them failed.
+# Build and judge the tile, then the top that places it, then the ECO on the top's routed database, then the second
+# base of the top and ECO 1 made in metal on it. Every step runs, and the target fails at the end if any of them
+# failed.
 signoff:
 	@failed=""; \
 	for level in shell_tile shell_tester; do \
@@ -21,5 +24,11 @@ signoff:
 	$(MAKE) --no-print-directory eco ECO=eco1 || failed="$$failed eco1:build"; \
 	signoff run signoff/shell_tester_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_FLAGS) || failed="$$failed eco1:signoff"; \
 	$(MAKE) --no-print-directory eco-checks ECO=eco1 || failed="$$failed eco1:checks"; \
+	$(MAKE) --no-print-directory gds LEVEL=shell_tester VARIANT=rev2 || failed="$$failed rev2:gds"; \
+	signoff run signoff/shell_tester_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV2_FLAGS) || failed="$$failed rev2:signoff"; \
+	$(MAKE) --no-print-directory -k checks LEVEL=shell_tester VARIANT=rev2 || failed="$$failed rev2:checks"; \
+	$(MAKE) --no-print-directory eco ECO=eco1 ECO_BASE=rev2 || failed="$$failed rev2_eco1:build"; \
+	signoff run signoff/shell_tester_rev2_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV2_FLAGS) || failed="$$failed rev2_eco1:signoff"; \
+	$(MAKE) --no-print-directory eco-checks ECO=eco1 ECO_BASE=rev2 || failed="$$failed rev2_eco1:checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level, the ECO and every check passed"
+	echo "signoff: every level, both bases, both ECOs and every check passed"

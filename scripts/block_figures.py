@@ -185,6 +185,9 @@ def slvt_share(report, netlist, level, instances):
         slvt += inner["slvt"]
     if instances:
         report.info("slvt_own_pct", round(100.0 * own["slvt"] / max(own["cells"], 1), 2), "%")
+    report.info("function_cells", cells)
+    if own["spares"]:
+        report.info("spare_cells", own["spares"])
     share = round(100.0 * slvt / cells, 2)
     report.judge("slvt_cells", share, share <= SLVT_MAX_PCT, f"<= {SLVT_MAX_PCT} of {cells} cells", "%")
 

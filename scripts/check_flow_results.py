@@ -56,11 +56,12 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--variant", default="base", help="layout variant of the level")
     args = parser.parse_args()
 
     base = os.path.join(args.build, args.level)
-    reports = os.path.join(base, "reports/asap7", args.level, "base")
-    logs = os.path.join(base, "logs/asap7", args.level, "base")
+    reports = os.path.join(base, "reports/asap7", args.level, args.variant)
+    logs = os.path.join(base, "logs/asap7", args.level, args.variant)
     timing = os.path.join(reports, "timing_6_final.txt")
     router = os.path.join(logs, "5_2_route.log")
     for path in (timing, router):
@@ -68,16 +69,17 @@ def main():
             raise SystemExit(f"FAIL {args.level}: {path} is missing")
 
     # Compare each figure with its bound, then with the open list
-    print(f"checking the routed {args.level}")
+    name = args.level if args.variant == "base" else f"{args.level}_{args.variant}"
+    print(f"checking the routed {name}")
     figures = read_timing(timing)
     figures["router_violations"] = read_router(router)
     pending = read_pending(args.pending)
     limits = {"setup_ps": 0.0, "hold_ps": 0.0, "router_violations": 0}
     failed = False
-    for name, limit in limits.items():
-        value = figures[name]
-        met = value <= limit if name == "router_violations" else value >= limit
-        key = f"flow_{args.level}_{name}"
+    for figure, limit in limits.items():
+        value = figures[figure]
+        met = value <= limit if figure == "router_violations" else value >= limit
+        key = f"flow_{name}_{figure}"
         if met:
             print(f"PASS {key} {value}")
         elif key in pending:

@@ -415,10 +415,14 @@ class Netlist:
 def cell_counts(netlist, module_name):
     # Count standard cells, flavours and macros of a module, blocks left out
     module = netlist.modules[module_name]
-    counts = {"cells": 0, "slvt": 0, "flops": 0, "macros": {}, "blocks": {}}
+    counts = {"cells": 0, "slvt": 0, "flops": 0, "spares": 0, "macros": {}, "blocks": {}}
     for instance in module.instances:
         cell = instance.cell
         if cell == "assign" or PHYSICAL_ONLY.match(cell):
+            continue
+        # Spare gates and their tie cells are counted apart from the function's cells
+        if instance.name.startswith("spare_"):
+            counts["spares"] += 1
             continue
         if cell in netlist.modules:
             counts["blocks"][cell] = counts["blocks"].get(cell, 0) + 1

@@ -17,4 +17,9 @@ FLOORPLAN_INPUTS = $(BASE_RESULTS)/6_final.def
 
 # Nine spare modules of 13 gates (doc/floorplan.rst)
 CHECK_SPARES = 117
+
+# Own checks of the second base, beside release 1.0's tile
+CHECKS = build/checks/rev2
+CHECK_RESULTS = build/flow/{name}/results/asap7/{name}/base;shell_tester=$(RESULTS)
+CHECK_SIGNOFF = build/signoff;shell_tester=build/signoff/shell_tester_rev2
 endif
