@@ -4,8 +4,9 @@ HANDOFF ?= build/handoff
 HANDOFF_LEVELS := shell_tile shell_tester
 HANDOFF_CORNERS ?= SS FF TT
 
-# Release 1.1: release 1.0's tile and the top after ECO 1. An empty HANDOFF_ECO hands off release 1.0.
-HANDOFF_ECO ?= eco1
+# Release 2.0: release 1.0's tile and the second base of the top after ECO 1 in metal. HANDOFF_ECO=eco1 hands off
+# release 1.1 (ECO 1 on release 1.0's top), and an empty HANDOFF_ECO release 1.0.
+HANDOFF_ECO ?= rev2_eco1
 HANDOFF_TOP_RESULTS = build/flow/shell_tester/results/asap7/shell_tester/$(or $(HANDOFF_ECO),base)
 HANDOFF_RESULTS ?= build/flow/{name}/results/asap7/{name}/base$(if $(HANDOFF_ECO),;shell_tester=$(HANDOFF_TOP_RESULTS))
 HANDOFF_LEVEL_RESULTS = $(if $(filter shell_tester,$(LEVEL)),$(HANDOFF_TOP_RESULTS),$(subst {name},$(LEVEL),build/flow/{name}/results/asap7/{name}/base))
@@ -52,4 +53,4 @@ check-supply-points:
 	python3 scripts/supply_points.py --check
 
 check-supply-points-eco:
-	python3 scripts/supply_points.py --check --config signoff/shell_tester_eco1.toml
+	$(foreach config,eco1 rev2 rev2_eco1,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true

@@ -51,6 +51,26 @@ def read_router(path):
     return counts[-1]
 
 
+def read_overflow(path):
+    # Take the overflow that the last global route left: the total of a full route's congestion report, or an
+    # incremental route's count of tracks over the adjusted capacity, which it prints only when there are some
+    figure = None
+    with open(path) as handle:
+        for line in handle:
+            total = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)", line)
+            if total:
+                figure = int(total.group(1))
+            elif line.startswith("global_route -end_incremental"):
+                figure = 0
+            else:
+                over = re.search(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", line)
+                if over:
+                    figure = int(over.group(1))
+    if figure is None:
+        raise SystemExit(f"FAIL {path}: no global route found")
+    return figure
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -64,7 +84,8 @@ def main():
     logs = os.path.join(base, "logs/asap7", args.level, args.variant)
     timing = os.path.join(reports, "timing_6_final.txt")
     router = os.path.join(logs, "5_2_route.log")
-    for path in (timing, router):
+    global_route = os.path.join(logs, "5_1_grt.log")
+    for path in (timing, router, global_route):
         if not os.path.exists(path):
             raise SystemExit(f"FAIL {args.level}: {path} is missing")
 
@@ -73,12 +94,13 @@ def main():
     print(f"checking the routed {name}")
     figures = read_timing(timing)
     figures["router_violations"] = read_router(router)
+    figures["overflow_tracks"] = read_overflow(global_route)
     pending = read_pending(args.pending)
-    limits = {"setup_ps": 0.0, "hold_ps": 0.0, "router_violations": 0}
+    limits = {"setup_ps": 0.0, "hold_ps": 0.0, "router_violations": 0, "overflow_tracks": 0}
     failed = False
     for figure, limit in limits.items():
         value = figures[figure]
-        met = value <= limit if figure == "router_violations" else value >= limit
+        met = value <= limit if figure in ("router_violations", "overflow_tracks") else value >= limit
         key = f"flow_{name}_{figure}"
         if met:
             print(f"PASS {key} {value}")

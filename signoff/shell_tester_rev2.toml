@@ -1,7 +1,7 @@
 include = "signoff/shell_tester_rev2.limits.toml"
 design = "design.json"
 
-# Release 1.0's netlist, laid out again with spare modules and the spine band's registers placed east
+# Release 1.0's netlist, laid out again with its pins held and spare modules placed
 [files]
 synth = "build/flow/shell_tester/results/asap7/shell_tester/rev2/1_2_yosys.v"
 def = "build/flow/shell_tester/results/asap7/shell_tester/rev2/6_final.def"
