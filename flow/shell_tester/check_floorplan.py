@@ -180,7 +180,7 @@ def main():
         check(bool(drivers) and not any(master.startswith("TIE") for master in drivers),
               f"scan_out[{bit}] is driven by the chain, not by a tie cell")
 
-    # Spare gates fixed in place, every input on a tie net of the spares, every output open
+    # Spare gates fixed in place, every input on one tie net of the spares, every output open
     if args.spares is not None:
         spares = {name: value for name, value in components.items() if name.startswith("spare_")}
         ties = {name for name, (master, _) in spares.items() if master.startswith("TIELO")}
@@ -202,6 +202,8 @@ def main():
                     bad.append(f"{name}/{pin} on {net}")
             if not pins_of.get(name):
                 bad.append(f"{name} has no tied input")
+            elif len({net for _, net in pins_of[name]}) > 1:
+                bad.append(f"{name} has inputs on {len({net for _, net in pins_of[name]})} tie nets")
         check(not bad, f"spare gates tied and open ({len(bad)} faults{': ' + ', '.join(bad[:5]) if bad else ''})")
 
     # Routing layers of the flow

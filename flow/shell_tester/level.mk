@@ -15,8 +15,8 @@ VARIANT_NEEDS = finish
 FLOORPLAN_ARGS = --hold-pins $(BASE_RESULTS)/6_final.def
 FLOORPLAN_INPUTS = $(BASE_RESULTS)/6_final.def
 
-# Nine spare modules of 13 gates (doc/floorplan.rst)
-CHECK_SPARES = 117
+# Eleven spare modules of 13 gates (doc/floorplan.rst)
+CHECK_SPARES = 143
 
 # Own checks of the second base, beside release 1.0's tile
 CHECKS = build/checks/rev2

@@ -79,19 +79,29 @@ lassign [bank_box $banks *header_bank*] header_x1 - header_x2 -
 lassign [bank_box $banks *height_bank_\[0-3\]*] west_x1 - west_x2 -
 lassign [bank_box $banks *height_bank_\[4-7\]*] east_x1 - east_x2 -
 
-# Clusters: name, modules, anchor in um. The control ring, the pair scheduler with the tiles' gate enables and the
-# configuration port sit in the north band over the ray buffer; the frame engine's write and read logic between
-# the ray buffer and the header pair; the crossbar's selects and registers along the south band; the result edge
-# in the east strip beside each tile row; the input stage in the west strip.
+# Clusters: name, modules, anchor in um. The control ring, the pair scheduler with the tiles' gate enables, the
+# configuration port and the height schedule sit in the north band over the ray buffer; the frame engine's write and
+# read logic between the ray buffer and the header pair; each half's spine copies in the SRAM gap nearest their
+# registers; the crossbar's bank and tile registers along the south band, the middle one east of the header pair,
+# whose column the crossbar's east-west traffic fills; the result edge in the east strip beside each tile row; the
+# input stage in the west strip.
+lassign [bank_box $banks *height_bank_\[01\]*] - - pair01_x2 -
+lassign [bank_box $banks *height_bank_\[23\]*] pair23_x1 - - -
+lassign [bank_box $banks *height_bank_\[45\]*] pair45_x1 - - -
+set sram_middle [expr {($sram_y1 + $sram_y2) / 2}]
+set west_gap [expr {($pair01_x2 + $pair23_x1) / 2}]
+set east_gap [expr {($header_x2 + $pair45_x1) / 2}]
 set clusters [list \
     [list control 2 $ray_x $north_band] \
-    [list frame 1 [expr {($ray_east + $header_x1) / 2}] [expr {($sram_y1 + $sram_y2) / 2}]] \
+    [list frame 1 [expr {($ray_east + $header_x1) / 2}] $sram_middle] \
+    [list spine_west 1 $west_gap $sram_middle] \
+    [list spine_east 1 $east_gap $sram_middle] \
     [list crossbar_west 1 [expr {($west_x1 + $west_x2) / 2}] $south_band] \
-    [list crossbar_middle 1 [expr {($header_x1 + $header_x2) / 2}] $south_band] \
+    [list crossbar_middle 1 $east_gap $south_band] \
     [list crossbar_east 1 [expr {($east_x1 + $east_x2) / 2}] $south_band] \
     [list result_north 1 [expr {($tiles_x2 + $core_x2) / 2}] [expr {($north_bottom + [um [$core yMax]]) / 2}]] \
     [list result_south 1 [expr {($tiles_x2 + $core_x2) / 2}] [expr {([um [$core yMin]] + $south_top) / 2}]] \
-    [list input 1 [expr {($core_x1 + $tiles_x1) / 2}] [expr {($sram_y1 + $sram_y2) / 2}]] \
+    [list input 1 [expr {($core_x1 + $tiles_x1) / 2}] $sram_middle] \
 ]
 
 # Collect the taken spans of every row, so that spares go only on free sites
@@ -181,15 +191,24 @@ foreach cluster $clusters {
         foreach cell $spare_module {
             lappend masters [$db findMaster $cell$spare_suffix]
         }
-        set inputs 0
+        # Give each gate's inputs one tie, so that taking a spare touches one tie net
+        set gate_ties {}
+        set ties 0
+        set load $tie_fanout
         foreach master $masters {
+            set inputs 0
             foreach mterm [$master getMTerms] {
                 if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                     incr inputs
                 }
             }
+            if {$load + $inputs > $tie_fanout} {
+                incr ties
+                set load 0
+            }
+            incr load $inputs
+            lappend gate_ties [expr {$ties - 1}]
         }
-        set ties [expr {($inputs + $tie_fanout - 1) / $tie_fanout}]
         for {set tie 0} {$tie < $ties} {incr tie} {
             lappend masters [$db findMaster $tie_master]
         }
@@ -224,13 +243,11 @@ foreach cluster $clusters {
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
         }
-        set load 0
-        foreach inst $gates {
+        foreach inst $gates tie $gate_ties {
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                    $iterm connect [lindex $tie_nets [expr {$load / $tie_fanout}]]
-                    incr load
+                    $iterm connect [lindex $tie_nets $tie]
                 }
             }
         }
