@@ -160,17 +160,23 @@ then routes them. If the router stops on a pin without an access point
 too and routes once more, because the old wires can block the pin.
 
 The moved endpoints are timed against the flow's margins (0 ps setup and
-10 ps hold). Where one misses a margin, the script puts the nearest free
-spare buffer, or the two nearest free spare inverters, in front of that
-endpoint and times it again, up to four times. It never runs the flow's
-repair, which adds cells. The script stops with an error if:
+10 ps hold). Where one misses the hold margin, the script puts the nearest
+free spare buffer, or the two nearest free spare inverters, in front of that
+endpoint and times it again, up to four times. A setup miss stops the
+script, because a spare buffer stands in a module beside the gate and adds
+delay without splitting the wire; such a change is made as an all-layer ECO.
+The script never runs the flow's repair, which adds cells. The comparison
+takes a spare only within 100 um of every pin of the gate's nets
+(``ECO_SPARE_REACH``), since the output slew of an x1 spare at SS reaches the
+320 ps limit at about 150 um of wire, and stops where none is that near. The
+script stops with an error if:
 
 - any cell was added, removed or moved, or changed its master or placement
   status, fill included;
 - a spare in the patch list is no longer free;
 - any net is unrouted;
-- any slack is negative, or a moved endpoint still misses a margin after
-  four spare buffers.
+- any slack is negative, a moved endpoint misses the setup margin, or it
+  still misses the hold margin after four spare buffers.
 
 The log (``eco.log`` of the variant) gives the worst setup and hold slack at
 each corner before and after the change, every rerouted net and every spare

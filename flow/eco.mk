@@ -12,9 +12,11 @@ ifeq ($(filter all metal,$(ECO_MODE)),)
 $(error ECO_MODE is all or metal, not $(ECO_MODE))
 endif
 
-# Spare cells and their ties, by the floorplan's naming
+# Spare cells and their ties, by the floorplan's naming. A spare is taken only within 100 um of every pin of the
+# gate's nets, because the x1 spares' output slew at SS reaches the 320 ps limit at about 150 um of average wire.
 ECO_SPARES = spare_*
-ECO_DIFF_MODE = $(if $(filter metal,$(ECO_MODE)),--spares '$(ECO_SPARES)')
+ECO_SPARE_REACH = 100
+ECO_DIFF_MODE = $(if $(filter metal,$(ECO_MODE)),--spares '$(ECO_SPARES)' --spare-reach $(ECO_SPARE_REACH))
 
 ECO_DIR = build/$(ECO_VARIANT)
 # The patched sources depend on the patches alone, so every base shares them
@@ -70,7 +72,7 @@ do-eco-synth:
 
 # Compare the new netlist with the routed database, register by register, and write the patch list
 eco-diff: eco-synth
-	@printf '%s\n' $(foreach V,ECO_BASE ECO_MODE ECO_SPARES,'$V=$($V)') > $(ECO_STAMPS)/diff.variables
+	@printf '%s\n' $(foreach V,ECO_BASE ECO_MODE ECO_SPARES ECO_SPARE_REACH,'$V=$($V)') > $(ECO_STAMPS)/diff.variables
 	$(STAGE) diff synth synth $(ECO_DIR)/changes.tcl $(ECO_STAMPS)/diff.variables \
 		flow/eco/eco_diff.py $(ECO_START)/6_final.v $(ECO_START)/6_final.def build/flow/$(ECO_LEVEL)/synth/registers.tsv \
 		$(ECO_TILE_VIEWS)/shell_tile.lef -- $(MAKE) --no-print-directory do-eco-diff

@@ -323,14 +323,20 @@ proc insert_spare_buffer {iterm} {
     $iterm connect $net
 }
 
-# Repair a metal-only change with spare buffers alone, one at a time, and stop if the margins are still missed
+# Repair a metal-only hold miss with spare buffers alone, one at a time, and stop if the margin is still missed. A
+# setup miss stops the script: a spare buffer stands in the same module as the gate, so it adds delay without
+# splitting the wire, and such a change is made as an all-layer ECO.
+if {$metal && $worst_setup < $setup_margin} {
+    error "eco: the moved endpoints miss the setup margin by [format %.1f [expr {$setup_margin - $worst_setup}]] ps,\
+        which spare buffers cannot mend; make the change as an all-layer ECO"
+}
 set repair_limit 4
-while {$metal && ($worst_setup < $setup_margin || $worst_hold < $hold_margin)} {
+while {$metal && $worst_hold < $hold_margin} {
     if {$repair_count >= $repair_limit} {
         error "eco: the moved endpoints still miss their margins after $repair_limit spare buffers"
     }
     foreach sta_pin $endpoint_pins iterm $endpoint_iterms {
-        if {[get_property $sta_pin slack_max] < $setup_margin || [get_property $sta_pin slack_min] < $hold_margin} {
+        if {[get_property $sta_pin slack_min] < $hold_margin} {
             insert_spare_buffer $iterm
         }
     }

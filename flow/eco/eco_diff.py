@@ -462,6 +462,16 @@ def component_places(def_path, names):
     return places
 
 
+def def_units(def_path):
+    # Database units per micron of a DEF
+    with open(def_path) as handle:
+        for line in handle:
+            found = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                return int(found.group(1))
+    raise EcoError(f"no UNITS line in {def_path}")
+
+
 def tcl_name(name, escaped):
     # Names that came from escaped identifiers keep their brackets escaped in the database
     if name in escaped:
@@ -546,6 +556,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new instance and net names")
     parser.add_argument("--tcl", required=True, help="patch list for the layout script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spare-reach", type=float, default=100.0, metavar="UM",
+                        help="farthest distance from a spare to any pin of the gate's nets")
     parser.add_argument("--spares", metavar="PATTERN",
                         help="names of the start's spare cells and their ties; makes the change metal-only")
     args = parser.parse_args()
@@ -689,6 +701,7 @@ def main():
     repair_spares = []
     if args.spares:
         free = find_spares(start, cells, args.spares, places)
+        units = def_units(args.start_def)
         spare_types = sorted({spare.master for spare in free})
         print(f"eco_diff: {len(free)} free spares of {len(spare_types)} types")
         gate_pins = defaultdict(dict)
@@ -708,7 +721,14 @@ def main():
             return min(distances, default=0)
 
         def nearest(spares, nets):
-            return min(spares, key=lambda spare: (sum(net_distance(net, spare.place) for net in nets), spare.name))
+            # Take the spare with the least wire to the gate's nets, among those within reach of every one of them
+            reach = [spare for spare in spares if max((net_distance(net, spare.place) for net in nets), default=0)
+                     <= args.spare_reach * units]
+            if not reach:
+                far = min(max((net_distance(net, spare.place) for net in nets), default=0) for spare in spares)
+                raise EcoError(f"no fitting free spare lies within {args.spare_reach:g} um of every net of the gate; "
+                               f"the nearest reaches its farthest net at {far / units:.1f} um")
+            return min(reach, key=lambda spare: (sum(net_distance(net, spare.place) for net in nets), spare.name))
 
         taken = set()
         mapped = []
