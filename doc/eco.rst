@@ -153,9 +153,11 @@ metal-only change it removes no fill and places nothing. It checks that
 each spare is still free, lifts ``dont_touch`` from it and its tie net,
 moves the spare's inputs from the tie net to the cone's nets and connects
 its output. The touched nets are the cone's nets, the moved endpoints' old
-nets and the tie nets that lost a load. Their wires are cleared with
-``odb::dbWire_destroy`` inside an incremental global route, and the router
-then routes them. If the router stops on a pin without an access point
+nets and the tie nets that lost a load. The wires of the nets that lost a
+pin are cleared with ``odb::dbWire_destroy`` inside an incremental global
+route. A net that only gains a spare's input keeps its wires, and the router
+adds the branch to the new pin, because routing a long net anew moves the
+wires of many neighbours. If the router stops on a pin without an access point
 (DRT-1231) of a net that was not touched, the script clears that net's wires
 too and routes once more, because the old wires can block the pin.
 
@@ -184,9 +186,10 @@ used. The final report, GDS merge and views then run on the variant as for
 an all-layer ECO.
 
 The router also moves the wires of a few nets that the change did not
-touch, while it clears its markers around the new wires. ECO 1 rerouted
-8 touched nets and moved the wires of 4 more (run record 14). The script
-does not hold those wires.
+touch, while it clears its markers around the new wires. On the second base
+ECO 1 routed its 8 touched nets again, and the router moved the wires of 6
+more (run record 14). The script does not hold those wires, so a metal-only
+change here keeps every cell and fill, but not every untouched wire.
 
 A metal-only ECO needs a sign-off configuration of its own.
 ``signoff/shell_tester_rev2_eco1.toml`` starts its ``[frozen]`` table from

@@ -138,6 +138,7 @@ foreach entry $eco_spares {
 
 # Connect the new cells, or the spares, moving a spare's input off its tie net
 set touched_nets {}
+set emptied_nets {}
 foreach entry $eco_connections {
     lassign $entry name pin net_name
     set net [$block findNet $net_name]
@@ -147,6 +148,7 @@ foreach entry $eco_connections {
     set iterm [[$block findInst $name] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
         lappend touched_nets [[$iterm getNet] getName]
+        lappend emptied_nets [[$iterm getNet] getName]
         $iterm disconnect
     }
     $iterm connect $net
@@ -163,6 +165,7 @@ foreach entry $eco_moves {
     $iterm disconnect
     $iterm connect [$block findNet $new_name]
     lappend touched_nets $old_name $new_name
+    lappend emptied_nets $old_name
 }
 
 # Remove the gates that drive nothing now, and their nets
@@ -352,7 +355,9 @@ if {!$metal} {
     filler_placement $::env(FILL_CELLS)
 }
 
-# Clear the wires of every touched net that still exists, and route them
+# Clear the wires of every touched net that still exists, and route them. In a metal-only change a net that only
+# gains a spare's input keeps its wires, and the router adds the branch to the new pin, so that a long net is not
+# routed anew through its neighbours.
 set rerouted 0
 foreach name $touched_nets {
     set net [$block findNet $name]
@@ -360,7 +365,7 @@ foreach name $touched_nets {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && !($metal && [lsearch -exact $emptied_nets $name] < 0)} {
         odb::dbWire_destroy $wire
     }
     if {$metal} {
