@@ -41,6 +41,48 @@ shell_tester_eco1,setup_slack_ns,0.039028
 shell_tester_eco1,synth_cells,22848
 shell_tester_eco1,timed_endpoints,56964
 shell_tester_eco1,wire_length_um,1.38553e+06
+shell_tester_rev2,bench_cycles,8250
+shell_tester_rev2,bench_lanes,8
+shell_tester_rev2,bench_latency_cycles,34
+shell_tester_rev2,bench_pairs_per_kcycle,1000
+shell_tester_rev2,bench_window_end_ns,5475
+shell_tester_rev2,bench_window_start_ns,4795
+shell_tester_rev2,cell_area_um2,7258.19
+shell_tester_rev2,core_area_um2,143844
+shell_tester_rev2,die_area_um2,147209
+shell_tester_rev2,excepted_endpoints,2494
+shell_tester_rev2,exceptions,13
+shell_tester_rev2,hold_slack_ns,0.004561
+shell_tester_rev2,latency_over_beats,26
+shell_tester_rev2,max_delays_ns,5.68
+shell_tester_rev2,pair_rate,1000
+shell_tester_rev2,period_ns,0.68
+shell_tester_rev2,power_mw,322.741
+shell_tester_rev2,setup_slack_ns,0.038705
+shell_tester_rev2,synth_cells,22827
+shell_tester_rev2,timed_endpoints,56964
+shell_tester_rev2,wire_length_um,1.40977e+06
+shell_tester_rev2_eco1,bench_cycles,8250
+shell_tester_rev2_eco1,bench_lanes,8
+shell_tester_rev2_eco1,bench_latency_cycles,34
+shell_tester_rev2_eco1,bench_pairs_per_kcycle,1000
+shell_tester_rev2_eco1,bench_window_end_ns,5475
+shell_tester_rev2_eco1,bench_window_start_ns,4795
+shell_tester_rev2_eco1,cell_area_um2,7258.19
+shell_tester_rev2_eco1,core_area_um2,143844
+shell_tester_rev2_eco1,die_area_um2,147209
+shell_tester_rev2_eco1,excepted_endpoints,2494
+shell_tester_rev2_eco1,exceptions,13
+shell_tester_rev2_eco1,hold_slack_ns,0.004566
+shell_tester_rev2_eco1,latency_over_beats,26
+shell_tester_rev2_eco1,max_delays_ns,5.68
+shell_tester_rev2_eco1,pair_rate,1000
+shell_tester_rev2_eco1,period_ns,0.68
+shell_tester_rev2_eco1,power_mw,322.741
+shell_tester_rev2_eco1,setup_slack_ns,0.038749
+shell_tester_rev2_eco1,synth_cells,22848
+shell_tester_rev2_eco1,timed_endpoints,56964
+shell_tester_rev2_eco1,wire_length_um,1.40982e+06
 shell_tile,bench_cycles,8250
 shell_tile,bench_lanes,8
 shell_tile,bench_latency_cycles,34
