@@ -7,6 +7,7 @@ results=$EQUIV_RESULTS
 out=$EQUIV_DIR
 inputs=$out/inputs
 report=$(dirname "$out")/equivalence.json
+mkdir -p "$(dirname "$out")"
 rm -f "$report"
 echo "equivalence on $level: started"
 
