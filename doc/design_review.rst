@@ -68,3 +68,49 @@ S3      The core's configuration request after a reset is     medium    The core
         forever. A short reset can also fall between ring               with a level acknowledge.
         edges.
 ======  ====================================================  ========  ==================================================  ===========================================
+
+Review of the second base
+-------------------------
+
+The spare plan and the spine band of the second base were reviewed from the requirements and the plan alone, with
+concrete cases through the second base's first layout (nine spare modules).
+
+======  ====================================================  ========  ==================================================  ===========================================
+Case    Failing case                                          Severity  Fix                                                 Test or run
+======  ====================================================  ========  ==================================================  ===========================================
+V1      The band is not changed. The last global route        medium    None at the floorplan: seven floorplan and          The flow check's overflow figure
+        ahead of detailed routing still leaves 495 tracks               placement changes left more overflow (run record    (``scripts/check_flow_results.py``, in CI),
+        over the adjusted capacity, 270 of them at x = 240              13). The figure stays open in signoff/pending, and  listed in signoff/pending.
+        to 280 um in the south band.                                    a change of the supply grid's stacks was tried
+                                                                        next (run record 13).
+V2      The middle crossbar module stood at 258 to 264 um     medium    The module stands east of the header pair, in the   ``make check-floorplan VARIANT=rev2``; the
+        in the south band, inside the worst of the                      south band under the gap to height pair 4-5         spare script's log of module places (run
+        overflow, so an ECO on column 2's spine copies                  (293.5, 104.2 um).                                  record 13).
+        would route new wires through full M2, M4 and M6.
+V3      The broadcast spine (1,768 cells, 440 registers a     medium    Two spine modules, in the SRAM gaps nearest each    The spare script's log of module places
+        column) and the height schedule have no cluster.                half's spine copies; the height schedule is served  (run record 13).
+        From crossbar_east a spine register of column 2                 by the control cluster.
+        lies 275 um away.
+V4      An x1 spare's output slew at SS reaches the 320 ps    medium    The comparison takes a spare only within 100 um of  ``eco_diff.py`` run with a 14 um reach on
+        limit at about 150 um of wire (AO22x1: 311 ps at                every pin of the gate's nets (``ECO_SPARE_REACH``)  ECO 1 stops (the nearest spare is 14.4 um
+        150 um, 46 fF at 260 um), and the apply script                  and stops where none is that near.                  away); sign-off electrical on the ECO'd top
+        checked slack only.                                                                                                 (run record 14).
+V5      A path through a far spare cannot close: about        medium    The same reach bound. A setup miss at a moved       The apply script's setup check on the
+        2 x 136 ps of wire at 250 um plus the gate, and the             endpoint now stops the metal-only script (a change  moved endpoints; sign-off slack on the
+        repair loop's spare buffer stands in the same                   that needs it is an all-layer ECO); spare buffers   ECO'd top (run record 14).
+        module, so it adds delay without splitting the                  repair hold only.
+        wire.
+V6      The spares' area was given as 0.015% of the top's     low       The floorplan description gives 16.4 um2 against    None needed.
+        cell area, which counts the SRAMs and tiles.                    the top's own cell area (0.2%).
+V7      There is no constant 1: a gate that needs an input    low       None. The comparison stops on a constant input, so  The comparison's stop on a constant input
+        held high (an AO33 used as an AND2) cannot be                   such a change is an all-layer ECO; the floorplan    (``doc/eco.rst``, Limits).
+        mapped onto a spare.                                            description states it.
+V8      Inputs of one gate sat on two tie nets (XOR2x1,       low       Ties are assigned by gate, so every gate's inputs   ``make check-floorplan VARIANT=rev2``, which
+        AO221x1), so taking it touched two tie nets, which              are on one tie net.                                 failed on the first layout (18 gates on two
+        the ECO's bound of rerouted nets did not count.                                                                     tie nets) and passes on the second.
+======  ====================================================  ========  ==================================================  ===========================================
+
+The review found no fault in the frozen check of either configuration (every pin shape and place of release 1.0,
+and no cell added, removed or moved by the metal-only ECO), in the tie fanout (TIELOx1 has no capacitance or fanout
+limit, and the sign-off electrical check passed), or in the spare types against the fixes that the plan claims.
+It routed no trial ECO through the band and counted no endpoints beyond a spare's reach.

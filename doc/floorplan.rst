@@ -188,3 +188,120 @@ timing views give. The SRAMs' clock pins are taken off the macro tree before
 the tree is built and each gets its own buffer beside a leaf buffer of the
 register tree, because two SRAM pins on one leaf gave 163 ps of clock slew and
 76 ps of port skew.
+
+Second base
+-----------
+
+The second base of the top (layout variant ``rev2``, ``make ... LEVEL=shell_tester VARIANT=rev2``) lays out
+release 1.0's synthesized netlist again, with the same tile, outline, ports and pin shapes, so that the parent
+places it without any change. The pins are not placed by the io placer. ``flow/shell_tester/hold_pins.tcl`` gives
+every signal port the rectangle that it has in release 1.0's final DEF, and the sign-off configuration's
+``[frozen]`` table holds ports, pins, pin order and outline to that DEF. The base adds spare gates, and its spine
+band keeps release 1.0's floorplan, both described below.
+
+Spare modules
+^^^^^^^^^^^^^
+
+A later change in the top's logic must not need new cells, so that it can be made in metal and vias alone. The
+second base therefore carries spare gates in modules of 13, chosen so that the usual fixes map onto them:
+
+=========  =====  ==========================================================
+Cell       Count  Fix that it takes
+=========  =====  ==========================================================
+INVx2      2      an inverted term, the complement of a mux select
+BUFx4      1      a repeater on a rerouted net, or a hold delay
+NAND2x1    1      an added term
+NOR2x1     1      an added term
+AND2x2     1      an added term
+OR2x2      1      an added term
+XOR2x1     1      an inversion under control
+AO21x1     1      an AND-OR of three inputs
+OA21x2     1      an OR-AND of three inputs
+AO22x1     1      a two-way mux, with one inverter for the select
+AO221x1    1      a mux with an added term
+AO33x2     1      an AND-OR of two three-input terms (the gate of ECO 1)
+=========  =====  ==========================================================
+
+All cells are LVT. The 34 inputs of a module are tied low through three TIELOx1 cells of the module, at most 12
+inputs each, and every gate has all its inputs on one tie, so that taking a spare touches one tie net. The
+outputs are left open. A module is 5.0 um of gates and 0.5 um of tie cells in one row, with one free site between
+cells, and takes 1.5 um2.
+
+The modules are placed where the top's own logic lies, because a change lands in the unit that it fixes and a
+spare far away adds wire delay to its path. Every anchor is derived by ``flow/shell_tester/spares.tcl`` from the
+tiles and SRAMs, which it finds by their masters:
+
+=================  =======  ====================================================  ===========================
+Cluster            Modules  Anchor                                                Units it serves
+=================  =======  ====================================================  ===========================
+control            2        north band, over the ray buffer's centre              control ring, pair
+                                                                                  scheduler and the tiles'
+                                                                                  gate enables, configuration
+                                                                                  port, event counters,
+                                                                                  height schedule
+frame              1        between the ray buffer and the header pair            frame engine (fills, ray
+                                                                                  buffer, header reads)
+spine_west         1        SRAM gap between height pairs 0-1 and 2-3             spine copies of columns 0
+                                                                                  and 1
+spine_east         1        SRAM gap between the header pair and height pair 4-5  spine copies of columns 2
+                                                                                  and 3
+crossbar_west      1        south band, under height banks 0 to 3                 crossbar selects and bank
+                                                                                  registers, west
+crossbar_middle    1        south band, under the gap east of the header pair     crossbar tile registers
+crossbar_east      1        south band, under height banks 4 to 7                 crossbar selects and bank
+                                                                                  registers, east
+result_north       1        east strip, beside the north tile row                 result edge, channels 0-3
+result_south       1        east strip, beside the south tile row                 result edge, channels 4-7
+input              1        west strip, at the SRAM row's centre                  input stage
+=================  =======  ====================================================  ===========================
+
+The control cluster has two modules, because the ring, the scheduler and the gate enables hold most of the
+top's control state. The middle crossbar module stands east of the header pair and not under it, because the
+crossbar's east-west traffic fills the column under the header pair (see below). In all there are 143 spare gates
+and 33 tie cells, 16.4 um2, which is 0.2% of the top's own placed cell area (about 7,600 um2, tiles and SRAMs
+left out). They are placed right after the power grid, ahead of the function's cells, on free sites of the row
+nearest each anchor, and fixed (``FIXED`` in the DEF), so that placement, legalization and the tree builder work
+around them. Every spare and tie cell and every tie net is marked dont_touch, so that no repair sizes, buffers or
+removes them.
+
+A spare serves a change within about 100 um of it. Beyond that, an x1 spare's output slew at SS nears the 320 ps
+limit, and on a path near the clock the added wire alone takes the margin, so the ECO flow takes no spare farther
+than 100 um from any pin of the gate's nets (``doc/eco.rst``).
+
+The spares are named so that a script finds them by query: ``spare_CLUSTER_N`` for a gate and
+``spare_CLUSTER_tie_N`` for a tie cell, whose net is ``spare_CLUSTER_tie_N_low``. A spare is free while its inputs
+are all on tie nets and its output is open. There are no spare flip-flops and no tie-high cells. A spare flop would
+need a clock from the tree and a place in a scan chain, and a change that needs a new register, or an input held
+high, is made as an all-layer ECO. The spares have no clock or scan pin, so they are outside every clock tree and
+scan chain. Their leakage is part of the power figures, and the figures of ``make checks`` count them apart from
+the function's cells. ``make check-floorplan`` checks on the variant that the 143 gates are placed and fixed, each
+with its inputs on one tie net of the spares and its output open.
+
+The tile carries no spares. It sits at 68% utilization inside its held outline and its setup closes by 6.3 ps,
+so a change inside the tile cannot be made in metal alone (see the integration notes).
+
+The spine band
+^^^^^^^^^^^^^^
+
+The second base keeps release 1.0's macro places, bands and placement settings. Its last global route ahead of
+detailed routing ends with 495 tracks over the adjusted capacity (release 1.0: 521), almost all on M6, and every
+edge still has free tracks against its raw capacity, so the detailed router finishes with no violation. The plan
+asks for no overflow there, and this is open (run record 13).
+
+The overflow sits in the column under and south of the header pair (x = 230 to 290 um), in the south band, over
+the bottom of the SRAM row and over the west half of tile 6. It is the crossbar's east-west traffic, not mainly
+the spine copies:
+
+- The crossbar's mux logic for all eight tiles lies between x = 180 and 310 um, and its bank registers sit at the
+  SRAMs' read ports on their south ends, so most of the crossing runs in the south half of the spine.
+- About 2,800 to 3,150 horizontal nets cross each line from x = 230 to 280 um, 1,450 to 1,600 of them south of
+  the SRAM row's middle and about 650 north of it.
+- Any line between height bank 3 and height bank 4 carries the 1,024 bank bits, wherever the muxes stand,
+  because single gates of the netlist take bits of east and west banks together.
+- Over the header pair and over tile 6 only M6 runs east-west, and the supply via stacks cut its capacity to one
+  to seven tracks on some edges.
+
+Seven changes of the floorplan were judged at global route, each with the same synthesis and tile. All left more
+overflow than release 1.0's layout. The record lists them. The remaining cures are more east-west capacity in
+that column, by fewer via stacks (the top's static drop leaves about half a point of margin) or the header pair
+out of the crossing, which cost 126 ps of setup when the header pair stood at the west end (run record 03).

@@ -9,19 +9,49 @@ budgets, control ring and scan chains. The ports and their behaviour are
 specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
-Release    1.1
-Commit     7b289e7
-Layout     release 1.0's tile, and release 1.0's top after ECO 1,
-           both built by ``make signoff`` from a clean checkout of
-           that commit
+Release    2.0
+Commit     RELEASE_COMMIT
+Layout     release 1.0's tile, and the second base of the top
+           after ECO 1 made in metal, both built by ``make
+           signoff`` from a clean checkout of that commit
 =========  =======================================================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
 levels, and ``rtl/`` is release 1.0's. Changes to the released design are
-made as ECOs on its routed top (``doc/eco.rst``).
+made as ECOs on a routed top (``doc/eco.rst``).
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 has the function of release 1.1: after a ring reset the default
+level is 2. Its top is a second layout (the second base) of release 1.0's
+synthesized netlist, with 117 spare gates in nine modules near the top's
+units, and ECO 1 is made on it in metal and vias alone. The tile, its views
+and the macro's outline, ports, pin shapes and pin order are release 1.0's,
+so your floorplan, pin access and power feed need no change. Take again
+every view of the top (``shell_tester``): its GDS, LEF, Liberty, netlist,
+parasitics, constraints and power table, because the top's cells and wires
+are placed and routed anew. The top's LEF is written from the new layout
+and has the same outline and pins.
+
+The spares let the next change in the top's logic keep every mask below
+the metal layers. A change that needs a new register, a gate type that the
+spare set lacks, or more gates than the nearest cluster holds is still an
+all-layer ECO (``doc/eco.rst``). A change inside the tile cannot be made in
+metal alone, because the tile has no spares. It sits at 68% utilization in
+its held outline and closes setup by 6.3 ps. Four spare modules would take
+about 6 um2 (0.1% of the tile's cell area) and fit, but adding them is a new
+layout of the tile, with new views, and the top's GDS merge and sign-off run
+again.
+
+Release 1.1 (commit 7b289e7) stays buildable. ``make signoff`` still builds
+and signs off its ECO'd top, and ``make handoff HANDOFF_ECO=eco1`` hands it
+off. The clock insertion, port-register spread and static drop below were
+measured on release 1.0's layout. Release 2.0's figures are in the README's
+table.
 
 Changes in release 1.1
-----------------------
+^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.1 changes one reset value. After a ring reset, the ring's default
 level is 2 (16 subtriangles) in place of 3, so a header with level code 0
@@ -47,9 +77,10 @@ own checks gave the same figures for the ECO'd top.
 What you receive
 ----------------
 
-``make handoff`` runs after ``make signoff`` has built both levels and the
-ECO. It rebuilds nothing, and takes the top's files from the ECO'd layout
-(``make handoff HANDOFF_ECO=`` gives release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
+``make handoff`` runs after ``make signoff`` has built both levels, both
+bases of the top and their ECOs. It rebuilds nothing, and takes the top's
+files from the second base after ECO 1 (``HANDOFF_ECO=eco1`` gives release
+1.1's, and ``HANDOFF_ECO=`` release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
 writes the constraints and the pin order, and stops if any view is missing.
 The tile's views are there so that you can time the macro flat or look
 inside it. You need only the top's to place it.

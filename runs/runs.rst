@@ -35,6 +35,14 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 12-release-1.1            shell_tile    routed       +6.3    0       +6.3    0         0     5,245
 12-release-1.1            shell_tester  routed       +39.0   0       +8.7    521       0     7,469
 12-release-1.1            eco1          ECO routed   +39.0   0       +8.7              0     7,469
+13-second-base            rev2, first   routed       +63.7   0       +9.3    495       0
+13-second-base            rev2, first   sign-off     +62.3   0       +8.9                    7,059
+13-second-base            shell_tester  global rt.                           654 to
+                          attempts 1-7                                       2,967
+13-second-base            rev2          routed       +28.8   0       +5.6    541       0
+13-second-base            rev2          sign-off     +38.7   0       +4.6                    7,258
+14-eco1-metal             rev2_eco1     ECO routed   +28.8   0       +5.6              0     7,258
+14-eco1-metal             rev2_eco1     sign-off     +38.7   0       +4.6                    7,258
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -60,3 +68,12 @@ each draw.
 The rows of record 12 are the sign-off command's slack from ``make signoff``
 with the release bars on a clean checkout of release 1.1, and the flow's
 overflow of release 1.0's top, which the ECO keeps.
+
+The rows of record 13 are the second base (variant ``rev2``): its first
+layout with nine spare modules and its final layout with eleven, each the
+flow's final report, then sign-off runs of every check but DRC, coverage and
+mutants. The attempts on the spine band were judged at the last global route
+of release 1.0's layout after each change, and the row gives the range of
+their figures. The rows of record 14 are ECO 1 in metal on the second base
+(``rev2_eco1``): the ECO script's own report, then the sign-off run without
+DRC, coverage and mutants.
