@@ -301,7 +301,8 @@ the spine copies:
 - Over the header pair and over tile 6 only M6 runs east-west, and the supply via stacks cut its capacity to one
   to seven tracks on some edges.
 
-Seven changes of the floorplan were judged at global route, each with the same synthesis and tile. All left more
-overflow than release 1.0's layout. The record lists them. The remaining cures are more east-west capacity in
-that column, by fewer via stacks (the top's static drop leaves about half a point of margin) or the header pair
-out of the crossing, which cost 126 ps of setup when the header pair stood at the west end (run record 03).
+Seven changes of the floorplan and three of the supply grid's stacks in that column were judged at global route,
+each with the same synthesis and tile (run records 13 and 15). None brought the figure down. The global router
+ends its rounds once no edge is short of raw tracks, so the figure is the reserve still in use at that moment, and
+opening the tightest M6 edges made it stop earlier with more of the reserve in use. The header pair out of the
+crossing is not tried, because it cost 126 ps of setup when it stood at the west end (run record 03).

@@ -143,13 +143,15 @@ the worst after the tree's repair, in ps.
 - Attempt 6 moved the overflow with the crossing to height pair 2 and 3.
 - Attempt 7 raised the total wire demand by 35%.
 
-None was kept. Record 09's own cure, the crossbar registers of tiles 6 and 7
+None was kept. Three grids with shorter supply stacks in the crossing column
+were tried next (run record 15). On one placement each left more overflow,
+because the global router ends its rounds once no edge is short of raw
+tracks, and opening the tightest edges made it stop earlier with more of the
+reserve in use. Record 09's own cure, the crossbar registers of tiles 6 and 7
 and the spine copies of columns 2 and 3 held east of the header pair, was
 not tried in that form, since attempts 1 and 4 held the same registers to
-nearby regions and each left more than twice the overflow. Fewer supply via
-stacks over the column were not tried, since the top's static drop leaves
-about half a point of margin, and neither was the header pair at an end of
-the SRAM row, which cost 126 ps of setup in record 03.
+nearby regions and each left more than twice the overflow. The header pair at an end of the SRAM row was not tried, since it cost 126 ps
+of setup in record 03.
 
 The second base keeps release 1.0's floorplan. The last global route of its
 final layout leaves 541 tracks (495 on the first layout), and every edge has

@@ -43,6 +43,12 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 13-second-base            rev2          sign-off     +38.7   0       +4.6                    7,258
 14-eco1-metal             rev2_eco1     ECO routed   +28.8   0       +5.6              0     7,258
 14-eco1-metal             rev2_eco1     sign-off     +38.7   0       +4.6                    7,258
+15-supply-stacks          shell_tester  routed       +39.9   0       +7.9    1,202     0
+                          grid 1
+15-supply-stacks          shell_tester  routed       +55.6   0       +8.5    314       0
+                          grid 2
+15-supply-stacks          shell_tester  routed       +16.7   0       +8.7    1,444     0
+                          grid 3
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -77,3 +83,8 @@ of release 1.0's layout after each change, and the row gives the range of
 their figures. The rows of record 14 are ECO 1 in metal on the second base
 (``rev2_eco1``): the ECO script's own report, then the sign-off run without
 DRC, coverage and mutants.
+
+The rows of record 15 are release 1.0's layout with shorter supply stacks
+in the crossing column, each the flow's final report. Grid 2's figure comes
+from its new placement: the same grid on release 1.0's placement left 1,651
+tracks.
