@@ -10,7 +10,9 @@ keeps its cell, place and wire, so that the integrator takes again only the
 views of the top.
 
 Release 1.1 is release 1.0 with ECO 1, which resets the ring's default level
-to 2 in place of 3 (``eco/eco1``).
+to 2 in place of 3 (``eco/eco1``). Release 2.0 makes the same ECO in metal
+alone on the second base of the top, which carries spare cells (see
+Metal-only ECOs below).
 
 Making an ECO
 -------------
