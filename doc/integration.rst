@@ -10,7 +10,7 @@ specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
 Release    2.0
-Commit     RELEASE_COMMIT
+Commit     ead1efe
 Layout     release 1.0's tile, and the second base of the top
            after ECO 1 made in metal, both built by ``make
            signoff`` from a clean checkout of that commit
