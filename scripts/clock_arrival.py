@@ -138,14 +138,46 @@ def clock_session(report, netlist, level, netlist_paths, spefs, sdc, corner, log
     if problems:
         raise CheckError(f"{len(problems)} register clock pins cannot be measured, such as {problems[0]}")
 
-    # Find each port cell's clock pin among the sinks
+    # Find each port cell's clock pin among the sinks. A gate that a metal-only ECO left in place without a load ends
+    # a port's fanout too, and is set aside only when none of its outputs has a load.
     pins_of = {pin.rsplit("/", 1)[0]: pin for pin in sinks}
     ports = {}
+    unloaded = []
     for cell, names in port_cells.items():
-        if cell not in pins_of:
+        if cell in pins_of:
+            ports[pins_of[cell]] = names
+        elif drives_nothing(netlist, level, cell):
+            unloaded.append(f"{cell} ({sorted(names)[0]})")
+        else:
             raise CheckError(f"{cell} serves {sorted(names)[0]} but has no register clock pin")
-        ports[pins_of[cell]] = names
+    if unloaded:
+        report.step(f"{len(unloaded)} cells on port paths drive no load and are set aside: {' '.join(sorted(unloaded))}")
     return periods, arrivals, ports
+
+
+def drives_nothing(netlist, level, cell):
+    # Tell whether a leaf cell's outputs are all without a load
+    parts = cell.replace("\\", "").split("/")
+    module = netlist.modules[level]
+    for name in parts[:-1]:
+        instance = module.find(name)
+        if instance is None or instance.cell not in netlist.modules:
+            raise CheckError(f"the timer names {cell}, which the netlists lack")
+        module = netlist.modules[instance.cell]
+    instance = module.find(parts[-1])
+    if instance is None:
+        raise CheckError(f"the timer names {cell}, which the netlists lack")
+    if instance.cell in netlist.modules:
+        return False
+    outputs = [pin for pin in instance.pins if netlist.pin_is_output(instance, pin)]
+    if not outputs:
+        return False
+    netlist.connectivity(module)
+    for pin in outputs:
+        for bit in instance.pins[pin]:
+            if any(load is not instance for load, _ in module.loads.get(bit, [])):
+                return False
+    return True
 
 
 def block_of(pin):
