@@ -356,8 +356,7 @@ if {!$metal} {
 }
 
 # Clear the wires of every touched net that still exists, and route them. In a metal-only change a net that only
-# gains a spare's input keeps its wires, and the router adds the branch to the new pin, so that a long net is not
-# routed anew through its neighbours.
+# gains a spare's input keeps its wires, and the router adds the branch to the new pin.
 set rerouted 0
 foreach name $touched_nets {
     set net [$block findNet $name]
@@ -374,7 +373,34 @@ foreach name $touched_nets {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+
+# Take a kept net's new pin off while the global router closes its session, and put it back for the detailed router
+# alone. A net that gains a pin in that session gets a new tree, and the detailed router then takes off every old
+# wire outside the new guides and routes it again through its neighbours (on ECO 1, 306 of 540 wires of one net and
+# five neighbouring nets). Without the pin the old tree stands, and only the branch to the spare is routed.
+set late_pins {}
+if {$metal} {
+    foreach entry $eco_connections {
+        lassign $entry name pin net_name
+        if {[lsearch -exact $emptied_nets $net_name] >= 0} {
+            continue
+        }
+        set net [$block findNet $net_name]
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set iterm [[$block findInst $name] findITerm $pin]
+        $iterm disconnect
+        lappend late_pins [list $iterm $net]
+    }
+}
 global_route -end_incremental
+foreach entry $late_pins {
+    lassign $entry iterm net
+    $iterm connect $net
+    puts "eco: late pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+
 proc route_touched {} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
