@@ -17,9 +17,8 @@ reason = "the second base's routed top, which the ECO changes in metal and vias 
 # Size of the change, from the netlist comparison before the sign-off run: one endpoint (the holding register of
 # the default level, bit 0) whose new cone is one AO33, taken from a spare. No cell is added, removed or moved. The
 # touched nets are the spare's five input nets, its new output net, the endpoint's old net and the tie net that the
-# spare's inputs leave, eight in all. While it clears the markers of its first pass (nine on this change), the router
-# also moves wires of neighbouring nets, which the script does not hold. The bound on rerouted nets is that of the
-# all-layer ECO of the same change, twenty.
+# spare's inputs leave, eight in all. The bound on rerouted nets leaves four for neighbours that the router moves at
+# the spare's pins.
 [[goal]]
 figure = "cells_added"
 max = 0.0
@@ -34,7 +33,7 @@ max = 0.0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20.0
+max = 12.0
 
 [[mode]]
 name = "func"
