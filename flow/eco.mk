@@ -133,3 +133,13 @@ eco-checks:
 eco-picture:
 	$(ECO_FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def \
 		PICTURE_FILE=$(CURDIR)/$(ECO_DIR)/$(ECO_LEVEL)_$(ECO_VARIANT)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
+
+# Share of each unit's registers with a free spare of each type within the ECO's reach, on a base with spares
+SPARE_REACH_BASE ?= rev2
+SPARE_REACH_START = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(SPARE_REACH_BASE)
+
+.PHONY: spare-reach
+spare-reach:
+	$(PIN) python3 scripts/spare_reach.py --netlist $(SPARE_REACH_START)/6_final.v --def $(SPARE_REACH_START)/6_final.def \
+		--liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) --spares '$(ECO_SPARES)' --reach $(ECO_SPARE_REACH) \
+		--module flow/$(ECO_LEVEL)/spares.tcl --out build/checks/$(SPARE_REACH_BASE)/spare_reach.tsv

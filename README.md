@@ -171,6 +171,7 @@ second base's, with the RTL. Other targets:
 | `make register-timing LEVEL=shell_tile` | the tile's slack alone, with its margin between registers beside the port paths |
 | `make eco ECO=eco1` | the released top, then the ECO on its routed database: patched sources in `build/eco1/src`, synthesis, comparison, layout script, final report, GDS and views |
 | `make eco ECO=eco1 ECO_BASE=rev2` | the same ECO in metal on the second base (`ECO_MODE=metal`, the default on a base other than release 1.0's), as variant `rev2_eco1` |
+| `make spare-reach` | for each unit of the second base, the share of its registers with a free spare of each type within the ECO's reach (`SPARE_REACH_BASE`, by default `rev2`), in `build/checks/rev2/spare_reach.tsv` |
 | `make eco-checks` | the own checks on the ECO'd top, with release 1.0's tile (`ECO_BASE=rev2` for the metal-only ECO) |
 | `make eco-picture` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's) |
 | `make handoff` | after `make signoff`: release 2.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile and the ECO'd second base, in `build/handoff` (`HANDOFF_ECO=eco1` for release 1.1, `HANDOFF_ECO=` for release 1.0) |
