@@ -71,6 +71,11 @@ unchanged:
    views then run on that variant, in
    ``build/flow/shell_tester/results/asap7/shell_tester/NAME``.
 
+The steps can also be called one by one, for example ``make eco-finish
+ECO=NAME ECO_BASE=rev2 LEVEL=shell_tester``, which skips building the start.
+Such a call must name the top's level, because the source list that the ECO's
+synthesis reads is the level's. Without it ``eco-synth`` stops.
+
 The comparison is not a proof. A difference that no random pattern shows
 would leave an endpoint unchanged, and the sign-off command's equivalence
 check of the ECO's netlist against the patched RTL's netlist then fails.

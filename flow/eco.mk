@@ -53,9 +53,11 @@ eco-sources:
 		patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 
-# Synthesize the patched RTL with the release's script and settings
+# Synthesize the patched RTL with the release's script and settings. The source list is the level's, so a call of
+# eco-synth, eco-diff, eco-apply or eco-finish alone needs LEVEL=shell_tester.
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 eco-synth:
+	@test "$(LEVEL)" = "$(ECO_LEVEL)" || { echo "eco-synth: run with LEVEL=$(ECO_LEVEL), or the tile's source list is taken"; exit 1; }
 	@mkdir -p $(ECO_STAMPS)
 	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(ECO_STAMPS)/synth.variables
 	$(STAGE) synth synth - $(ECO_DIR)/synth/netlist.v $(ECO_STAMPS)/synth.variables \
