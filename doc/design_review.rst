@@ -108,9 +108,24 @@ V7      There is no constant 1: a gate that needs an input    low       None. Th
 V8      Inputs of one gate sat on two tie nets (XOR2x1,       low       Ties are assigned by gate, so every gate's inputs   ``make check-floorplan VARIANT=rev2``, which
         AO221x1), so taking it touched two tie nets, which              are on one tie net.                                 failed on the first layout (18 gates on two
         the ECO's bound of rerouted nets did not count.                                                                     tie nets) and passes on the second.
+V9      No count showed which registers a spare reaches.      low       Open, measured. No spare was added, because 97.8%   ``make spare-reach``, which stops on a
+        Measured from each register's place, 188 of the                 of the registers reach every type. A change on the  missing file, an unread netlist line or a
+        top's 8,380 registers miss a free spare of some type            registers out of reach is an all-layer ECO. The     base without free spares (run record 18).
+        within 100 um, and 134 have none at all: 70 of                  floorplan description gives the share by unit.
+        column 3's spine copy, 58 of the result edge and 3
+        of the ring's reset synchronizer among them.
+V10     No metal-only change had been routed through the      medium    Passed as a trial, not released. A change of tile   ``make eco-finish ECO=band_trial
+        band, whose global route overflows, so it was not               6's crossbar select took one spare OR2 11.8 um      ECO_BASE=rev2 LEVEL=shell_tester`` and
+        known whether the router could add wires there                  away, and its branch crosses x = 232 to 292 um on   sign-off frozen and goals of
+        without markers or moving many nets.                            M2, M4 and M6. The router's markers by pass were    ``eco/band_trial/trial.toml`` (run record
+                                                                        6, 1, 3 and 0, 10 nets were rerouted (4 touched)    18).
+                                                                        and the slack did not change. The reach rule
+                                                                        counts the moved register's pin, so the old next-
+                                                                        state net's buffer stood 97.6 um away.
 ======  ====================================================  ========  ==================================================  ===========================================
 
 The review found no fault in the frozen check of either configuration (every pin shape and place of release 1.0,
 and no cell added, removed or moved by the metal-only ECO), in the tie fanout (TIELOx1 has no capacitance or fanout
 limit, and the sign-off electrical check passed), or in the spare types against the fixes that the plan claims.
-It routed no trial ECO through the band and counted no endpoints beyond a spare's reach.
+The review's first pass routed no trial ECO through the band and counted no endpoints beyond a spare's reach. Cases V9
+and V10 were added for them afterwards.

@@ -280,6 +280,47 @@ with its inputs on one tie net of the spares and its output open.
 The tile carries no spares. It sits at 68% utilization inside its held outline and its setup closes by 6.3 ps,
 so a change inside the tile cannot be made in metal alone (see the integration notes).
 
+Reach of the spares
+^^^^^^^^^^^^^^^^^^^
+
+``make spare-reach`` shows which of the top's registers the spare set
+serves. For each unit it counts the registers and the share of them that
+have a free spare of each type within the ECO's 100 um. It reads the final
+netlist and DEF with the comparison's own readers, takes a spare as free by
+the comparison's rule, and measures as the comparison does, from the
+register's place (which stands for its D pin) to the spare's place, in
+Manhattan distance. The tiles' registers are inside their macros and are
+not counted. On the second base's final layout (run record 18) 97.8% of the
+8,380 registers have every one of the 12 types within reach:
+
+=====================  =========  ==========  ================  ==========
+Unit                   Registers  Every type  Range over types  Farthest
+                                  (%)         (%)               (um)
+=====================  =========  ==========  ================  ==========
+u_rotation_crossbar    2,112      100.0       100.0             95.2
+u_broadcast            1,764      93.4        94.0 to 95.3      136.0
+u_result_edge          1,224      95.2        95.2 to 95.3      147.9
+u_frame_store          845        99.8        99.8 to 99.9      107.9
+u_input_stage          720        100.0       100.0             90.7
+u_control_ring         655        100.0       100.0             64.8
+u_event_counters       522        99.6        99.6 to 99.8      100.2
+u_height_schedule      304        100.0       100.0             71.2
+u_pair_scheduler       141        96.5        96.5 to 100.0     97.9
+u_config_port          71         100.0       100.0             36.5
+tile_rst_n (top)       8          87.5        87.5              112.3
+u_core_reset           7          100.0       100.0             88.6
+u_ring_reset           7          57.1        57.1              157.0
+all                    8,380      97.8        98.0 to 98.2
+=====================  =========  ==========  ================  ==========
+
+"Farthest" is the distance from the unit's farthest register to its nearest
+free spare. The registers out of reach lie mainly in column 3's spine copy
+east of x = 335 um and in the result edge's channel 0 over the north tiles.
+A change there is made as an all-layer ECO. Note that the figure is an upper
+bound for a change of one gate, because the comparison also needs every
+input net of the gate within reach, and two gates of one type need two
+modules within reach.
+
 The spine band
 ^^^^^^^^^^^^^^
 
@@ -306,3 +347,7 @@ each with the same synthesis and tile (run records 13 and 15). None brought the 
 ends its rounds once no edge is short of raw tracks, so the figure is the reserve still in use at that moment, and
 opening the tightest M6 edges made it stop earlier with more of the reserve in use. The header pair out of the
 crossing is not tried, because it cost 126 ps of setup when it stood at the west end (run record 03).
+
+A metal-only change can be routed through the band. A trial change of tile 6's crossbar select took one spare OR2
+of the middle crossbar module, and its new wires cross x = 232 to 292 um in the south band. The router ended with
+no marker, the start stayed frozen and 10 nets were rerouted (run record 18). The trial is not released.

@@ -91,8 +91,13 @@ second base; the metal-only ECO keeps its cells and slack (record 14).
   spares moved the layout's figures by tens of ps.
 - The spare set takes no new register (there are no spare flops), no input
   held high (no tie-high cells), and no gate farther than 100 um from its
-  nets; a change inside the tile cannot be metal-only, because the tile has
-  no spares (`doc/integration.rst`).
+  nets. Measured from the registers' places, 97.8% of the top's 8,380
+  registers have a free spare of every type within that reach, and column
+  3's spine copy and the result edge hold most of the rest (`make
+  spare-reach`, record 18). A trial change through the spine band was made
+  in metal with one spare (record 18) and is not released. A change inside
+  the tile cannot be metal-only, because the tile has no spares
+  (`doc/integration.rst`).
 - The DRC deck runs on a sample of windows: 36 of the tile's 81 and 308 of
   the top's 1,536 in each draw. Two further draws on the tile and release
   1.1's top found no judged marker (record 11); how much of the die the
