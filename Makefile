@@ -173,3 +173,4 @@ include flow/ci.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include flow/eco.mk
+include flow/eco_tests.mk
