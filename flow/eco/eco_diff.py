@@ -641,7 +641,9 @@ def main():
             raise EcoError(f"no net of the start carries {net} of the new netlist")
         name, pin = new.driver[net]
         master, pins = new.netlist.instances[name]
-        instance = f"{args.prefix}_cell_{len(new_cells)}"
+        # Number the copy by its output net, which is taken before the gates below it are copied, so that every
+        # gate of a chain gets a name of its own
+        instance = f"{args.prefix}_cell_{len(new_nets)}"
         output = f"{args.prefix}_net_{len(new_nets)}"
         new_nets.append(output)
         realized[net] = output
