@@ -5,9 +5,9 @@ CI_OUT := build/signoff
 CI_LEVELS := shell_tile shell_tester
 placed_def = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)/3_place.def
 
-.PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests
 
-ci: ci-tools ci-model ci-function ci-flow ci-early ci-checks
+ci: ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests
 	@echo "ci: every step passed"
 
 # Check that every command the steps call is installed
@@ -56,3 +56,7 @@ ci-checks: check-supply-points check-supply-points-eco
 	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev2
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) &&) true
 	$(MAKE) --no-print-directory equiv LEVEL=shell_tester VARIANT=rev2
+
+# Refusals of the metal-only ECO and its apply script, on small inputs
+ci-eco-tests:
+	$(MAKE) --no-print-directory eco-tests

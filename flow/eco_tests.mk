@@ -8,6 +8,11 @@ ECO_TEST_SPARES ?= spare_*
 ECO_TEST_REACH ?= $(ECO_SPARE_REACH)
 ECO_TEST_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
+# The apply tests set the hold margin this far above the moved endpoint's hold slack, and the setup margin this far
+# above its setup slack, in ps
+ECO_TEST_HOLD_RAISE ?= 5
+ECO_TEST_SETUP_RAISE ?= 10
+
 # Layout of the apply tests, from a hand-written netlist through the flow's stages
 ECO_TEST_DESIGN = eco_apply_case
 ECO_TEST_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/flow_targets.mk \
@@ -46,4 +51,5 @@ eco-tests-apply: $(ECO_TEST_RESULTS)/6_final.odb
 	python3 tests/eco/test_eco_apply.py --results $(ECO_TEST_RESULTS) --new $(ECO_TEST_CASES)/apply/new.v \
 		--diff-script $(ECO_TEST_DIFF_SCRIPT) --apply-script $(CURDIR)/$(ECO_TEST_APPLY_SCRIPT) \
 		--liberty $(ECO_LIBERTY) --lef $(ECO_TEST_LEF) --spares '$(ECO_TEST_SPARES)' --spare-reach $(ECO_TEST_REACH) \
-		--logs $(ECO_TEST_DIR)/flow/logs/asap7/$(ECO_TEST_DESIGN) --out $(ECO_TEST_DIR)/apply -- $(ECO_TEST_FLOW)
+		--logs $(ECO_TEST_DIR)/flow/logs/asap7/$(ECO_TEST_DESIGN) --out $(ECO_TEST_DIR)/apply \
+		--hold-raise $(ECO_TEST_HOLD_RAISE) --setup-raise $(ECO_TEST_SETUP_RAISE) -- $(ECO_TEST_FLOW)
