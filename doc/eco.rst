@@ -213,3 +213,12 @@ own checks on the ECO'd top (``make eco-checks``), with release 1.0's tile.
 CI applies the patches and runs the patched testbench at every L, and the
 sign-off command's lock, design and bench checks of the ECO's
 configuration.
+
+``make eco-tests``, which CI also runs, checks the metal-only mode on small
+hand-written inputs in ``tests/cases/eco``. The comparison must refuse a
+gate type that no spare takes, a copied gate with an input held high and a
+gate whose only fitting spare lies beyond the reach, and must take the good
+twin of each and a cone of two gates. On a small layout that the test
+routes through the flow's stages, the apply script must mend a hold miss
+at the moved endpoint with spare buffers alone and stop on a setup miss.
+The tests and what each was seen to fail on are in run record 17.

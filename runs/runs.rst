@@ -49,6 +49,8 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
                           grid 2
 15-supply-stacks          shell_tester  routed       +16.7   0       +8.7    1,444     0
                           grid 3
+17-eco-mode-tests         rev2_request  ECO routed   +28.8   0       +5.6              0     7,258
+                          _drop
 18-spare-reach            rev2, band    ECO routed   +28.8   0       +5.6              0     7,258
                           trial
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
@@ -90,6 +92,10 @@ The rows of record 15 are release 1.0's layout with shorter supply stacks
 in the crossing column, each the flow's final report. Grid 2's figure comes
 from its new placement: the same grid on release 1.0's placement left 1,651
 tracks.
+
+The row of record 17 is a trial cone of three gates made in metal on the
+second base (variant ``rev2_request_drop``), from the ECO script's own
+report. Its cells, and so its area, are the second base's.
 
 The row of record 18 is a trial ECO in metal through the spine band on the
 second base (``rev2_band_trial``), from the ECO script's own report. It is a

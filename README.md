@@ -161,8 +161,8 @@ the lock, design and bench checks of the second base's and its ECO's
 configurations, the layout flow at full size through detailed routing at
 both levels and for the second base, the early sign-off checks on each
 placed design, the floorplan checks (on the second base with its spares
-placed and tied) and the equivalence of each level's last netlist, and the
-second base's, with the RTL. Other targets:
+placed and tied), the equivalence of each level's last netlist, and the
+second base's, with the RTL, and the metal-only ECO's tests on small inputs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -177,6 +177,7 @@ second base's, with the RTL. Other targets:
 | `make eco ECO=eco1` | the released top, then the ECO on its routed database: patched sources in `build/eco1/src`, synthesis, comparison, layout script, final report, GDS and views |
 | `make eco ECO=eco1 ECO_BASE=rev2` | the same ECO in metal on the second base (`ECO_MODE=metal`, the default on a base other than release 1.0's), as variant `rev2_eco1` |
 | `make spare-reach` | for each unit of the second base, the share of its registers with a free spare of each type within the ECO's reach (`SPARE_REACH_BASE`, by default `rev2`), in `build/checks/rev2/spare_reach.tsv` |
+| `make eco-tests` | the metal-only ECO's refusals and its apply script's hold and setup handling, on small hand-written inputs and a small layout routed in seconds (`runs/17-eco-mode-tests.rst`) |
 | `make eco-checks` | the own checks on the ECO'd top, with release 1.0's tile (`ECO_BASE=rev2` for the metal-only ECO) |
 | `make eco-picture` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's) |
 | `make handoff` | after `make signoff`: release 2.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile and the ECO'd second base, in `build/handoff` (`HANDOFF_ECO=eco1` for release 1.1, `HANDOFF_ECO=` for release 1.0) |
