@@ -114,7 +114,9 @@ wrote the database all the same: the moved endpoint had no timed path
 the timer cut a loop at ``spare_control_12/Y``, and no step of the script
 looks at drivers or loops. A copy now takes its number from its output net,
 which is counted before the gates below it (commit 823bc57). The all-layer
-mode would have stopped on the second cell of the same name.
+mode would have stopped on the second cell of the same name. With the fix,
+ECO 1's patch list and report on the second base came out as before, line
+for line.
 
 Three-gate cone on the second base
 ----------------------------------
