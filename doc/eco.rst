@@ -162,9 +162,12 @@ moves the spare's inputs from the tie net to the cone's nets and connects
 its output. The touched nets are the cone's nets, the moved endpoints' old
 nets and the tie nets that lost a load. The wires of the nets that lost a
 pin are cleared with ``odb::dbWire_destroy`` inside an incremental global
-route. A net that only gains a spare's input keeps its wires, and the router
-adds the branch to the new pin, because routing a long net anew moves the
-wires of many neighbours. If the router stops on a pin without an access point
+route. A net that only gains a spare's input keeps its wires, and its new pin
+is connected only after the global router has closed its incremental
+session. The detailed router then adds the branch to the pin and leaves the
+net's old tree in place. Connected inside the session, the pin gives the net
+a new global tree, and the detailed router takes off every old wire outside
+the new guides and routes it again through its neighbours. If the router stops on a pin without an access point
 (DRT-1231) of a net that was not touched, the script clears that net's wires
 too and routes once more, because the old wires can block the pin.
 
@@ -182,6 +185,8 @@ script stops with an error if:
 
 - any cell was added, removed or moved, or changed its master or placement
   status, fill included;
+- a touched net has more than one driver, or a moved endpoint is reached by
+  no timed path (the timer would give it an unbounded slack);
 - a spare in the patch list is no longer free;
 - any net is unrouted;
 - any slack is negative, a moved endpoint misses the setup margin, or it
@@ -192,11 +197,14 @@ each corner before and after the change, every rerouted net and every spare
 used. The final report, GDS merge and views then run on the variant as for
 an all-layer ECO.
 
-The router also moves the wires of a few nets that the change did not
-touch, while it clears its markers around the new wires. On the second base
-ECO 1 routed its 8 touched nets again, and the router moved the wires of 6
-more (run record 14). The script does not hold those wires, so a metal-only
-change here keeps every cell and fill, but not every untouched wire.
+The router can still move the wires of a few nets that the change did not
+touch, while it clears its markers at the spares' pins. On the second base
+ECO 1 reroutes its 8 touched nets and the two other tie nets of the spare's
+module, 10 in all against the sign-off bound of 12 (run record 19). The
+script does not hold untouched wires, because the router cannot clear the
+markers at a spare's pins with every neighbour held (run record 19), so a
+metal-only change here keeps every cell and fill, but not every untouched
+wire.
 
 A metal-only ECO needs a sign-off configuration of its own.
 ``signoff/shell_tester_rev2_eco1.toml`` starts its ``[frozen]`` table from
@@ -210,6 +218,8 @@ Checks
 ``make signoff`` builds and signs off the tile and the released top, then
 runs ``make eco``, signs off ``signoff/shell_tester_eco1.toml`` and runs the
 own checks on the ECO'd top (``make eco-checks``), with release 1.0's tile.
+It then builds and signs off the second base and does the same for ECO 1 in
+metal on it (``ECO_BASE=rev2``, ``signoff/shell_tester_rev2_eco1.toml``).
 CI applies the patches and runs the patched testbench at every L, and the
 sign-off command's lock, design and bench checks of the ECO's
 configuration.
