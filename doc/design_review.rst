@@ -117,11 +117,14 @@ V9      No count showed which registers a spare reaches.      low       Open, me
 V10     No metal-only change had been routed through the      medium    Passed as a trial, not released. A change of tile   ``make eco-finish ECO=band_trial
         band, whose global route overflows, so it was not               6's crossbar select took one spare OR2 11.8 um      ECO_BASE=rev2 LEVEL=shell_tester`` and
         known whether the router could add wires there                  away, and its branch crosses x = 232 to 292 um on   sign-off frozen and goals of
-        without markers or moving many nets.                            M2, M4 and M6. The router's markers by pass were    ``eco/band_trial/trial.toml`` (run record
-                                                                        6, 1, 3 and 0, 10 nets were rerouted (4 touched)    18).
-                                                                        and the slack did not change. The reach rule
-                                                                        counts the moved register's pin, so the old next-
-                                                                        state net's buffer stood 97.6 um away.
+        without markers or moving many nets.                            M2, M4 and M6. With the script of record 18, the    ``eco/band_trial/trial.toml`` (run records
+                                                                        router's markers by pass were 6, 1, 3 and 0 and 10  18 and 19).
+                                                                        nets were rerouted (4 touched); with release 2.0's
+                                                                        script, 4 nets (the touched ones) after eight
+                                                                        passes (run record 19). The slack did not change.
+                                                                        The reach rule counts the moved register's pin, so
+                                                                        the old next-state net's buffer stood 97.6 um
+                                                                        away.
 ======  ====================================================  ========  ==================================================  ===========================================
 
 The review found no fault in the frozen check of either configuration (every pin shape and place of release 1.0,

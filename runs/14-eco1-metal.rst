@@ -83,6 +83,10 @@ the router has no setting for it, and the way around (every held net made a
 special net in a scratch copy, and the routed nets spliced back) was not
 tried.
 
+Record 19 gives the cause of the six neighbours' moves (new global trees
+of the two long kept nets) and the script's fix, with which ECO 1 reroutes
+10 nets, and puts the bound back to 12.
+
 Spares
 ------
 

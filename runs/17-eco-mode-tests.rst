@@ -191,6 +191,11 @@ that run left out, so its verdict was SIGNOFF FAIL. The router moved no wire
 of a net that the change did not touch. The trial is no release: its
 configuration is kept out of ``make signoff`` and CI.
 
+Run again with the script of release 2.0, which connects a kept net's new
+pin only after the global route (record 19), the trial rerouted 12 nets:
+its 11 touched nets and the spare module's tie net ``spare_control_tie_1_low``,
+with 2 and then 0 router markers.
+
 Not checked
 -----------
 

@@ -179,6 +179,11 @@ the ECO flow read the level's source list, so ``make eco-finish`` without
 tile's sources. ``eco-synth`` now stops in that case, and it was seen to
 stop once.
 
+Run again with the script of release 2.0, which connects a kept net's new
+pin only after the global route (record 19), the trial rerouted only its 4
+touched nets, and the router needed eight passes (2, 2, 2, 2, 2, 9, 0 and 0
+markers). The reset net's old wires then stayed in place.
+
 Not checked
 -----------
 
