@@ -133,6 +133,7 @@ eco-checks:
 # Picture of the ECO'd top, drawn as the released top's is
 .PHONY: eco-picture
 eco-picture:
+	@test "$(LEVEL)" = "$(ECO_LEVEL)" || { echo "eco-picture: run with LEVEL=$(ECO_LEVEL), or the tile's views are read"; exit 1; }
 	$(ECO_FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def \
 		PICTURE_FILE=$(CURDIR)/$(ECO_DIR)/$(ECO_LEVEL)_$(ECO_VARIANT)_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
 
