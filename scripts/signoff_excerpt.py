@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the run")
     parser.add_argument("--checks", required=True, help="folder of the own checks' results of the level")
     parser.add_argument("--header", required=True, help="first lines, saying which run this is")
+    parser.add_argument("--without", nargs="*", default=[],
+                        help="own checks that the level does not run, such as flat_timing for a level without blocks")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -44,6 +46,8 @@ def main():
 
     # Judged figures of the own checks, the scan chains' lengths left out
     for check in ("reset_states", "block_figures", "power_ratios", "flat_timing"):
+        if check in args.without:
+            continue
         record = json.loads((Path(args.checks) / f"{check}.json").read_text())
         for key, figure in record["figures"].items():
             if figure["pass"] is None:
