@@ -53,6 +53,17 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
                           _drop
 18-spare-reach            rev2, band    ECO routed   +28.8   0       +5.6              0     7,258
                           trial
+19-release-2.0            shell_tile    sign-off     +6.3    0       +6.3                    5,245
+19-release-2.0            shell_tester  sign-off     +39.0   0       +8.7                    7,469
+19-release-2.0            eco1          sign-off     +39.0   0       +8.7                    7,469
+19-release-2.0            rev2          sign-off     +38.7   0       +4.6    541             7,258
+19-release-2.0            rev2_eco1     ECO routed   +29.5   0       +5.6              7     7,258
+                          attempt 1
+19-release-2.0            rev2_eco1     ECO routed   +28.8   0       +5.6              0     7,258
+                          attempts 2, 3
+19-release-2.0            rev2_eco1     sign-off     +38.7   0       +4.6                    7,258
+19-release-2.0            rev2_eco1     DRC seed 2                                     0
+19-release-2.0            rev2_eco1     DRC seed 3                                     0
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -96,6 +107,11 @@ tracks.
 The row of record 17 is a trial cone of three gates made in metal on the
 second base (variant ``rev2_request_drop``), from the ECO script's own
 report. Its cells, and so its area, are the second base's.
+
+The rows of record 19 are the clean release run of commit 677d970, and the
+ECO script's own figures of the three attempts on the rerouted nets;
+attempt 1 did not close its route. The DRC rows
+give judged markers.
 
 The row of record 18 is a trial ECO in metal through the spine band on the
 second base (``rev2_band_trial``), from the ECO script's own report. It is a
