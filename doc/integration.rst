@@ -10,7 +10,7 @@ specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
 Release    2.0
-Commit     ead1efe
+Commit     677d970
 Layout     release 1.0's tile, and the second base of the top
            after ECO 1 made in metal, both built by ``make
            signoff`` from a clean checkout of that commit
@@ -25,7 +25,7 @@ Changes in release 2.0
 
 Release 2.0 has the function of release 1.1: after a ring reset the default
 level is 2. Its top is a second layout (the second base) of release 1.0's
-synthesized netlist, with 117 spare gates in nine modules near the top's
+synthesized netlist, with 143 spare gates in eleven modules near the top's
 units, and ECO 1 is made on it in metal and vias alone. The tile, its views
 and the macro's outline, ports, pin shapes and pin order are release 1.0's,
 so your floorplan, pin access and power feed need no change. Take again

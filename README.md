@@ -16,58 +16,55 @@ subdivision level is 2 in place of 3) on a second layout of the top, which
 carries spare gates, so that the next change of the top's logic can be made
 in metal alone. ECO 1 is made on it as a metal-only ECO.
 
-![Routed top level of release 2.0, drawn by make eco-picture without its supply straps](doc/images/shell_tester_rev2_eco1_routed.png)
+![Routed top level of release 2.0, drawn by make eco-picture in the release run of 677d970, without its supply straps](doc/images/shell_tester_rev2_eco1_routed.png)
 
 ## Release 2.0: targets and results
 
-Release 2.0 is commit ead1efe. It keeps release 1.0's RTL, synthesis
+Release 2.0 is commit 677d970. It keeps release 1.0's RTL, synthesis
 and tile, and its top's outline, ports, pin shapes and pin order. Its top is
 the second base (`VARIANT=rev2`, `doc/floorplan.rst`, section Second base):
 release 1.0's netlist laid out again with 143 spare gates in eleven modules
 near the top's units. ECO 1 is made on it in metal and vias alone (`make eco
 ECO=eco1 ECO_BASE=rev2`, `doc/eco.rst`): one spare AO33 wired in, the old
-gate left in place, no cell added, removed or moved. `make signoff
-SIGNOFF_FLAGS=--release`, run once from a clean checkout of that commit
-with an empty build folder, gave SIGNOFF PASS under the release bars for
-`shell_tile` (27 checks), `shell_tester` (30), `shell_tester_eco1` (31) and
-`shell_tester_rev2` (31), each compared with `runs/signoff.csv`, and every
-own check passed on each of them. **The metal-only ECO's top
-(`shell_tester_rev2_eco1`) is not yet signed off in that run:** its sign-off
-stopped in the DRC check when the machine's disk filled (scratch copies of
-other layout studies), after every earlier check of it had passed, and the
-run's last steps (its own checks and `make handoff`) did not run. The same
-configuration was then run again alone in the same checkout; see
-`runs/16-release-2.0.rst` for how far it got. Release 2.0 is therefore
-named, but its hand-off is not yet signed off as a whole. The figures below
-come from the clean run (excerpts in `runs/signoff/`) and are those of the
-second base; the metal-only ECO keeps its cells and slack (record 14).
+gate left in place, no cell added, removed or moved, 10 nets rerouted. `make
+signoff SIGNOFF_FLAGS=--release`, run once from a clean checkout of that
+commit with an empty build folder, gave SIGNOFF PASS under the release bars
+for all five configurations: `shell_tile` (27 checks), `shell_tester` (30),
+`shell_tester_eco1` (31), `shell_tester_rev2` (31) and the hand-off top
+`shell_tester_rev2_eco1` (31). Each run's figures lay within 2% of
+`runs/signoff.csv`, every frozen check and every own check passed, and `make
+handoff` then built the hand-off in the same checkout (`runs/19-release-2.0.rst`).
+Commit ead1efe was the release candidate, whose run stopped on a full disk
+(record 16). The figures below come from the clean run of 677d970 (excerpts
+in `runs/signoff/`) and are those of the hand-off top unless a level is
+named.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 680 ps | setup: tile +6.3 ps (its own paths between registers +26.8 ps), top +38.7 ps; the tile view's minimum period at the top +19.9 ps | sign-off slack, each level; `make register-timing` |
+| Core clock at SS, 0.63 V, 100 C | 680 ps | setup: tile +6.3 ps, top +38.7 ps; the tile view's minimum period at the top +19.9 ps; the tile's own paths between registers +26.8 ps (record 16, `make register-timing`) | sign-off slack, each level |
 | Hold, SS and FF | met | tile +6.3 ps, top +4.6 ps (both at FF) | sign-off slack, each level |
-| Flat timing of the hierarchy, SS and FF, both modes | met | setup +26.8 ps (func, SS), hold +3.8 ps (FF), on the second base | `make checks VARIANT=rev2`, flat timing |
-| Port registers' clock spread | 34 ps from the mean | tile 12.7 ps, top 27.0 ps (SS) | sign-off clocks |
+| Flat timing of the hierarchy, SS and FF, both modes | met | setup +26.8 ps (func, SS), hold +3.8 ps (FF) | `make eco-checks ECO=eco1 ECO_BASE=rev2`, flat timing |
+| Port registers' clock spread | 34 ps from the mean | tile 12.7 ps, top 27.0 ps (SS); the own check 19.8 ps | sign-off clocks, own figures |
 | Throughput at L = 8 | 1000 pairs a kilocycle | 1000 | sign-off goals, bench `workload` |
 | Latency, acceptance to last interval | at most 32 + 64/L = 40 | 34 cycles, every pair | bench, every run |
 | Static IR drop, tile share | 1% | VDD 0.40%, VSS 0.41% | tile sign-off |
 | Static IR drop, top share | 2% | VDD 1.46%, VSS 1.43% | top sign-off |
-| SLVT share of cells | at most 32% | tile 20.7%, whole design 18.03% | `make checks VARIANT=rev2`, figures |
-| Idle power over full load | at most 15% | 6.44% | `make checks VARIANT=rev2`, power, TT, routed |
-| Partial-load power over full load | at most 40% | 35.97% | `make checks VARIANT=rev2`, power, TT, routed |
-| Flops behind clock gates | at least 90% | 97.95% of 44,972 | `make checks VARIANT=rev2`, figures |
+| SLVT share of cells | at most 32% | tile 20.7%, whole design 18.03% | own figures |
+| Idle power over full load | at most 15% | 6.44% | own power ratios, TT, routed |
+| Partial-load power over full load | at most 40% | 35.97% | own power ratios, TT, routed |
+| Flops behind clock gates | at least 90% | 97.95% of 44,972 | own figures |
 | Tile utilization | 68% | 67.8% | `make check-figures` |
-| Channels between tiles | at most 12 um | 11.6 um | `make checks VARIANT=rev2`, figures |
+| Channels between tiles | at most 12 um | 11.6 um | own figures |
 | Outline, pins, pin order | release 1.0's: 470.016 x 313.2 um, 147,209 um2 | unchanged, every pin shape the same | sign-off frozen of the second base, goals, `make check-floorplan` |
 | Layers | tile M1-M5; top signals to M7, supply M8-M9 | as required | sign-off routing |
-| DRC and LVS | clean | 0 judged markers; 0 opens and shorts, every level | sign-off drc, lvs |
-| Placed cells | about 318,000 | 363,814 (8 x 38,656 and 54,566 in the top) and 176 spare and tie cells | `make checks VARIANT=rev2`, figures |
-| Spare cells | usual fixes of the top metal-only | 143 gates and 33 ties in 11 modules; ECO 1 used one AO33 | `make check-floorplan VARIANT=rev2` |
+| DRC and LVS | clean | 0 judged markers, every level, and in two further draws on the hand-off top; 0 opens and shorts | sign-off drc, lvs; `--seed 2` and `3` (record 19) |
+| Placed cells | about 318,000 | 363,814 (8 x 38,656 and 54,566 in the top) and 176 spare and tie cells | own figures |
+| Spare cells | usual fixes of the top metal-only | 143 gates and 33 ties in 11 modules; ECO 1 used one AO33; 97.8% of the top's registers reach every type within 100 um | `make check-floorplan VARIANT=rev2`, `make spare-reach` |
 | Global route ahead of detailed routing | no overflow | 541 tracks over the adjusted capacity, none over the raw capacity (open) | `scripts/check_flow_results.py` in CI |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.4% | sign-off coverage |
 | Mutants | 85% of all, 70% in control | tile 27 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | sign-off mutants |
-| ECO 1 in metal: start kept | ports, pins, pin order, outline, placement, base layers, clock tree | unchanged (7 of 7 items, clean run) | sign-off frozen |
-| ECO 1 in metal: size | cells added 0, removed 0, moved 0, nets rerouted at most 20 | 0, 0, 0, 14 nets (8 touched), from the working tree's run of every check but DRC | sign-off goals, frozen |
+| ECO 1 in metal: start kept | ports, pins, pin order, outline, placement, base layers, clock tree | unchanged (7 of 7 items) | sign-off frozen |
+| ECO 1 in metal: size | cells added 0, removed 0, moved 0, nets rerouted at most 12 | 0, 0, 0, 10 nets (8 touched and two tie nets of the spare's module) | sign-off goals, frozen |
 
 ### Open and unchecked
 
@@ -78,12 +75,18 @@ second base; the metal-only ECO keeps its cells and slack (record 14).
   more (records 13 and 15): the crossbar's 1,024 bank bits cross the header
   pair's column on M6, and the router ends its rounds on raw capacity. The
   figure stays in `signoff/pending`, as does release 1.0's 521.
-- ECO 1 in metal kept every cell and fill cell, but the router also moved
-  the wires of 6 nets that the change did not touch, beside its 8 touched
-  nets. The script does not hold untouched wires. Its sign-off bound on
-  rerouted nets was 12 before the first sign-off run, which counted 17 with
-  the first version of the script; the bound is now the all-layer ECO's 20
-  (record 14).
+- ECO 1 in metal keeps every cell and fill cell, but not every untouched
+  wire: the router moves the two other tie nets of the spare's module beside
+  the 8 touched nets (10 against the bound of 12). The script does not hold
+  untouched wires, because with every neighbour held the router left 7
+  markers at the spare's pins (record 19). On a three-gate trial the same
+  script rerouted one untouched tie net, and a trial through the spine band
+  needed eight router passes (records 17 to 19).
+- The comparison's reach rule counts the moved register's own D pin as a pin
+  of the old next-state net, so a net whose remaining pins lie far from the
+  spare can pass it (record 18). The ECO tests do not apply a cone of several
+  gates to a layout, nor cover the stop after four spare buffers, a spare
+  that is no longer free or the retry after a pin without access (record 17).
 - The second base closes with less margin than release 1.0 in two places:
   sign-off hold +4.6 ps at FF (release 1.0 +8.7 ps), and the flow's setup
   +28.8 ps, on a pair-scheduler path whose capture clock comes 56 ps early
@@ -100,9 +103,9 @@ second base; the metal-only ECO keeps its cells and slack (record 14).
   (`doc/integration.rst`).
 - The DRC deck runs on a sample of windows: 36 of the tile's 81 and 308 of
   the top's 1,536 in each draw. Two further draws on the tile and release
-  1.1's top found no judged marker (record 11); how much of the die the
-  draws cover together is not known, and no further draw was run on the
-  second base.
+  1.1's top (record 11), and two on release 2.0's hand-off top (record 19),
+  found no judged marker; the command does not name the windows it draws, so
+  how much of the die the draws cover together is not known.
 - The kit has no LVS deck: sign-off traces metal and vias to the cells'
   pins and extracts no device, and traces the tile only to its pins at the
   top.
@@ -125,8 +128,13 @@ second base; the metal-only ECO keeps its cells and slack (record 14).
   branch of the top is not covered (`rtl/top/control_ring.sv`, line 62, its
   else).
 - Metastability of the synchronizers is not simulated.
-- CI took 36 minutes on a clean checkout with three cores while the release
-  run held the rest, over its 30-minute aim.
+- CI took 32 minutes on a clean checkout of 677d970 with four cores while
+  the release run held the rest, over its 30-minute aim.
+- A whole `make signoff` and `make handoff` grew the build folder to 31.4 GB
+  (31.0 GB at the last of the minute samples during the run, which took
+  3 hours 1 minute on 8 pinned cores and 12 sign-off jobs). Keep at least
+  40 GB free for it, keep layout studies inside the build folder, and remove
+  them once they are recorded.
 
 ### Releases 1.0 and 1.1
 
@@ -179,7 +187,7 @@ second base's, with the RTL, and the metal-only ECO's tests on small inputs. Oth
 | `make spare-reach` | for each unit of the second base, the share of its registers with a free spare of each type within the ECO's reach (`SPARE_REACH_BASE`, by default `rev2`), in `build/checks/rev2/spare_reach.tsv` |
 | `make eco-tests` | the metal-only ECO's refusals and its apply script's hold and setup handling, on small hand-written inputs and a small layout routed in seconds (`runs/17-eco-mode-tests.rst`) |
 | `make eco-checks` | the own checks on the ECO'd top, with release 1.0's tile (`ECO_BASE=rev2` for the metal-only ECO) |
-| `make eco-picture` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's) |
+| `make eco-picture LEVEL=shell_tester` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's); it stops without the level, whose views it reads |
 | `make handoff` | after `make signoff`: release 2.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile and the ECO'd second base, in `build/handoff` (`HANDOFF_ECO=eco1` for release 1.1, `HANDOFF_ECO=` for release 1.0) |
 | `make picture-routed LEVEL=...` | a picture of the routed layout (the README's, for the top) |
 | `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, each with its own sign-off and checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
