@@ -211,6 +211,16 @@ shift    FF      +3,936.81            +4,620.68           +6.36                +
 The tile's own logic closes with 26.8 ps at SS. The +6.3 ps of its sign-off
 slack is a port path.
 
+Reach of the spares
+-------------------
+
+Measured later with ``make spare-reach`` over this base's final DEF and
+netlist (record 18), 8,192 of the top's 8,380 registers (97.8%) have a free
+spare of every type within the ECO's 100 um. Column 3's spine copy (70
+registers) and the result edge (58) hold most of the 134 registers with no
+spare of any type within reach. The table by unit is in the floorplan
+description.
+
 Not checked
 -----------
 
