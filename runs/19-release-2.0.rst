@@ -52,7 +52,8 @@ commit with an empty HOME, in 32 minutes on four cores beside the release
 run.
 
 Record 16's run of commit ead1efe stopped in the DRC check of the
-metal-only ECO's top when the disk filled, and its own checks then failed.
+metal-only ECO's top when the disk filled. A second run of that
+configuration alone then passed sign-off, and its own checks failed.
 That commit is release 2.0's candidate, not the release.
 
 Why the ECO'd top's own checks failed
