@@ -129,7 +129,8 @@ named.
   else).
 - Metastability of the synchronizers is not simulated.
 - CI took 32 minutes on a clean checkout of 677d970 with four cores while
-  the release run held the rest, over its 30-minute aim.
+  the release run held the rest, over its 30-minute aim, and 18 minutes on a
+  clean checkout of 47fb70a with eight cores on an idle machine.
 - A whole `make signoff` and `make handoff` grew the build folder to 31.4 GB
   (31.0 GB at the last of the minute samples during the run, which took
   3 hours 1 minute on 8 pinned cores and 12 sign-off jobs). Keep at least
