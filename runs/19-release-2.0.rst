@@ -49,7 +49,8 @@ rev2_eco1) wrote the tile's and the ECO'd top's views to ``build/handoff``
 (412 MB), and its constraint comparison passed. Excerpts of each run are in
 ``runs/signoff/``. CI (``.ci/run``) passed on a clean clone of the same
 commit with an empty HOME, in 32 minutes on four cores beside the release
-run.
+run, and on a clean clone of 47fb70a (this record's first version) in 18
+minutes on eight cores.
 
 Record 16's run of commit ead1efe stopped in the DRC check of the
 metal-only ECO's top when the disk filled. A second run of that
