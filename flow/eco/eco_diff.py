@@ -23,6 +23,9 @@ MIN_MINORITY = 32
 SCAN_HOLD = {"SE": 0, "SI": 0}
 
 
+CONSTANT_REFUSAL = "a copied gate takes a constant input, which the layout has no tie for"
+
+
 class EcoError(Exception):
     pass
 
@@ -485,53 +488,91 @@ def tcl_word(text):
 
 # Spare cells of a metal-only change
 class Spare:
-    def __init__(self, name, master, place):
+    def __init__(self, name, master, place, module, ties=(), output=None, net=None):
         self.name = name
         self.master = master
         self.place = place
+        self.module = module
+        self.ties = list(ties)
+        self.output = output
+        self.net = net
+
+
+def spare_module(name, place):
+    # A module is the spare cells of one cluster in one row: the floorplan places each module in a row of its own
+    return re.sub(r"_(?:tie_|high_)?\d+$", "", name), place[1]
+
+
+class SpareSet:
+    def __init__(self, gates, free, highs):
+        self.gates = gates
+        self.free = free
+        self.highs = highs
 
 
 def find_spares(start, cells, pattern, places):
-    # A spare is free while every input sits on a tie-low net and its output has no net. Only tie-low cells count,
-    # because the mapping leaves a spare's unused inputs on their tie and takes them as low.
-    ties = set()
-    for name, (master, pins) in start.netlist.instances.items():
-        cell = cells.get(master)
-        if fnmatch.fnmatchcase(name, pattern) and cell is not None and not cell.inputs \
-                and all(function == "0" for function in cell.outputs.values()):
-            ties.update(pins[pin] for pin in cell.outputs if pin in pins)
-    free = []
+    # A spare gate is free while every input sits on a tie-low net of its own module and its output has no net. Only
+    # tie-low nets count, because the mapping leaves a spare's unused inputs on their tie and takes them as low. A
+    # module's tie-high cell, where it has one, is found too.
+    module_ties = defaultdict(set)
+    highs = {}
+    gates = []
     for name, (master, pins) in sorted(start.netlist.instances.items()):
         cell = cells.get(master)
-        if not fnmatch.fnmatchcase(name, pattern) or cell is None or cell.kind != "comb" or not cell.inputs:
+        if not fnmatch.fnmatchcase(name, pattern) or cell is None or name not in places:
             continue
-        if len(cell.outputs) != 1 or name not in places:
+        module = spare_module(name, places[name])
+        functions = set(cell.outputs.values())
+        if not cell.inputs and len(cell.outputs) == 1 and functions <= {"0", "1"}:
+            output = next(iter(cell.outputs))
+            if functions == {"0"}:
+                if output in pins:
+                    module_ties[module].add(pins[output])
+            elif module not in highs:
+                highs[module] = Spare(name, master, places[name], module, output=output, net=pins.get(output))
             continue
-        if all(pins.get(pin) in ties for pin in cell.inputs) and not any(pin in pins for pin in cell.outputs):
-            free.append(Spare(name, master, places[name]))
-    return free
+        if cell.kind != "comb" or not cell.inputs or len(cell.outputs) != 1:
+            continue
+        gates.append((name, master, pins, cell, module))
+    spares = []
+    free = []
+    for name, master, pins, cell, module in gates:
+        spare = Spare(name, master, places[name], module, ties=sorted(module_ties[module]))
+        spares.append(spare)
+        if all(pins.get(pin) in module_ties[module] for pin in cell.inputs) \
+                and not any(pin in pins for pin in cell.outputs):
+            free.append(spare)
+    return SpareSet(spares, free, highs)
 
 
-def spare_fit(gate, spare):
-    # Find an order of the spare's inputs under which it computes the gate's function, or its inverse, with the
-    # spare's other inputs left low on their tie. Give the pin map and whether the output is inverted.
+def spare_fit(gate, spare, allow_high=False):
+    # Find an order of the spare's inputs under which it computes the gate's function, and one under which it computes
+    # the inverse, with the spare's other inputs left low on their tie or, where allowed, held high by the module's
+    # tie-high cell. Each is a pin map and the spare pins held high, fewest high first, or None.
     if len(gate.outputs) != 1 or len(spare.outputs) != 1 or len(gate.inputs) > len(spare.inputs):
-        return None
+        return None, None
     rows = 1 << len(gate.inputs)
     mask = (1 << rows) - 1
     patterns = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(len(gate.inputs))]
     target = compile_function(next(iter(gate.outputs.values())))(dict(zip(gate.inputs, patterns)), mask)
     function = compile_function(next(iter(spare.outputs.values())))
+    direct = None
     inverted = None
-    for chosen in itertools.permutations(spare.inputs, len(gate.inputs)):
-        values = {pin: 0 for pin in spare.inputs}
-        values.update(zip(chosen, patterns))
-        value = function(values, mask)
-        if value == target:
-            return dict(zip(gate.inputs, chosen)), False
-        if value == ~target & mask and inverted is None:
-            inverted = dict(zip(gate.inputs, chosen)), True
-    return inverted
+    spare_count = len(spare.inputs) - len(gate.inputs)
+    for high_count in range(spare_count + 1 if allow_high else 1):
+        for chosen in itertools.permutations(spare.inputs, len(gate.inputs)):
+            rest = [pin for pin in spare.inputs if pin not in chosen]
+            for high in itertools.combinations(rest, high_count):
+                values = {pin: (mask if pin in high else 0) for pin in spare.inputs}
+                values.update(zip(chosen, patterns))
+                value = function(values, mask)
+                if value == target and direct is None:
+                    direct = dict(zip(gate.inputs, chosen)), high
+                if value == ~target & mask and inverted is None:
+                    inverted = dict(zip(gate.inputs, chosen)), high
+        if direct is not None:
+            break
+    return direct, inverted
 
 
 def unary_kind(cell):
@@ -624,8 +665,15 @@ def main():
         # Give the start net that carries a new net's function, copying gates where none does
         if net in realized:
             return realized[net]
+        # A held-high input is wired to a tie-high cell of the spare's module once the spare is chosen
+        if net in new.driver and net not in new.leaf:
+            cell = cells.get(new.netlist.instances[new.driver[net][0]][0])
+            if cell is not None and not cell.inputs and set(cell.outputs.values()) <= {"0", "1"}:
+                net = "<1>" if new.value(net) == MASK else "<0>"
+        if net == "<1>" and args.spares:
+            return net
         if net in ("<0>", "<1>"):
-            raise EcoError("a copied gate takes a constant input, which the layout has no tie for")
+            raise EcoError(CONSTANT_REFUSAL)
         signature = new.value(net)
         ones = bin(signature).count("1")
         candidates = []
@@ -701,78 +749,159 @@ def main():
     # Map the copied gates onto the nearest free spares, leaving the old gates in place
     used_spares = []
     repair_spares = []
+    tie_highs = []
+    held = defaultdict(list)
     if args.spares:
-        free = find_spares(start, cells, args.spares, places)
+        spare_set = find_spares(start, cells, args.spares, places)
+        free = spare_set.free
         units = def_units(args.start_def)
-        spare_types = sorted({spare.master for spare in free})
-        print(f"eco_diff: {len(free)} free spares of {len(spare_types)} types")
+        spare_types = sorted({spare.master for spare in spare_set.gates})
+        print(f"eco_diff: {len(free)} free spares of {len(spare_types)} types, "
+              f"{len(spare_set.gates) - len(free)} taken, {len(spare_set.highs)} modules with a tie-high cell")
+        created_nets = set(new_nets)
         gate_pins = defaultdict(dict)
         net_places = defaultdict(list)
         for instance, pin, net, _is_output in connections:
             gate_pins[instance][pin] = net
-        for name, _pin, _old_net, net, _key in moves:
-            net_places[net].append(places.get(name))
+
+        def place_of(name):
+            if name not in places:
+                raise EcoError(f"{name} has no place in {args.start_def}, so the reach to its pin cannot be measured")
+            return places[name]
+
+        # An endpoint pin that moves is a pin of its new net only. It leaves its old net, which a copied gate can
+        # still take as an input.
+        leaving = defaultdict(set)
+        for name, pin, old_net, net, _key in moves:
+            leaving[old_net].add((name, pin))
+            net_places[net].append(place_of(name))
 
         def net_distance(net, place):
-            # Distance from a place to the nearest pin of a net, in the start or among the spares chosen so far
-            candidates = list(net_places.get(net, []))
-            if net in start.driver:
-                candidates.append(places.get(start.driver[net][0]))
-            candidates.extend(places.get(name) for name, _pin in start.loads.get(net, []))
-            distances = [abs(x - place[0]) + abs(y - place[1]) for x, y in filter(None, candidates)]
-            return min(distances, default=0)
+            # Distance from a place to the nearest pin that a net has after the change: the start's pins without the
+            # endpoint pins that leave it, the endpoint pins moved onto it and the spares chosen so far. A module's
+            # tie-high stands for its own net.
+            if isinstance(net, Spare):
+                candidates = [net.place]
+            else:
+                candidates = list(net_places.get(net, []))
+                if net in start.driver:
+                    candidates.append(place_of(start.driver[net][0]))
+                candidates.extend(place_of(name) for name, pin in start.loads.get(net, [])
+                                  if name != "<port>" and (name, pin) not in leaving[net])
+            if not candidates:
+                # A copied net gets its first pin when the gate that drives it is mapped, and is measured then
+                if net in created_nets:
+                    return 0
+                raise EcoError(f"net {net} keeps no placed pin after the change, so its reach cannot be measured")
+            return min(abs(x - place[0]) + abs(y - place[1]) for x, y in candidates)
 
-        def nearest(spares, nets):
+        def spans(option, nets):
+            spare, _pin_map, high = option
+            resolved = [spare_set.highs[spare.module] if net == "<1>" else net for net in nets]
+            if high:
+                resolved.append(spare_set.highs[spare.module])
+            return [net_distance(net, spare.place) for net in resolved]
+
+        def nearest(options, nets):
             # Take the spare with the least wire to the gate's nets, among those within reach of every one of them
-            reach = [spare for spare in spares if max((net_distance(net, spare.place) for net in nets), default=0)
-                     <= args.spare_reach * units]
+            measured = [(option, spans(option, nets)) for option in options]
+            reach = [(option, distances) for option, distances in measured
+                     if max(distances, default=0) <= args.spare_reach * units]
             if not reach:
-                far = min(max((net_distance(net, spare.place) for net in nets), default=0) for spare in spares)
+                far = min(max(distances, default=0) for _option, distances in measured)
                 raise EcoError(f"no fitting free spare lies within {args.spare_reach:g} um of every net of the gate; "
                                f"the nearest reaches its farthest net at {far / units:.1f} um")
-            return min(reach, key=lambda spare: (sum(net_distance(net, spare.place) for net in nets), spare.name))
+            return min(reach, key=lambda item: (sum(item[1]), item[0][0].name))[0]
+
+        fits = {}
+
+        def fit(master, spare):
+            # Spare inputs may be held high only in a module with a tie-high cell
+            allow_high = spare.module in spare_set.highs
+            key = (master, spare.master, allow_high)
+            if key not in fits:
+                fits[key] = spare_fit(cells[master], cells[spare.master], allow_high)
+            return fits[key]
 
         taken = set()
         mapped = []
-        fits = {}
         for instance, master, source, _target in reversed(new_cells):
-            for spare_master in spare_types:
-                if (master, spare_master) not in fits:
-                    fits[(master, spare_master)] = spare_fit(cells[master], cells[spare_master])
-            direct = [spare for spare in free if spare.name not in taken
-                      and fits[(master, spare.master)] and not fits[(master, spare.master)][1]]
-            inverted = [spare for spare in free if spare.name not in taken
-                        and fits[(master, spare.master)] and fits[(master, spare.master)][1]]
-            inverters = [spare for spare in free if spare.name not in taken and unary_kind(cells[spare.master]) == "inverter"]
             nets = list(gate_pins[instance].values())
+            constant = "<1>" in nets
+            if constant and not spare_set.highs:
+                raise EcoError(CONSTANT_REFUSAL)
+
+            # Sort the free spares into those that compute the gate, those that compute its inverse, and those that
+            # would need a tie-high that their module lacks
+            direct = []
+            inverted = []
+            blocked = []
+            for spare in free:
+                if spare.name in taken:
+                    continue
+                forward, backward = fit(master, spare)
+                usable = spare.module in spare_set.highs or not constant
+                if forward and usable:
+                    direct.append((spare, *forward))
+                elif backward and usable:
+                    inverted.append((spare, *backward))
+                elif forward or backward:
+                    blocked.append(spare.name)
+            inverters = [(spare, {}, ()) for spare in free
+                         if spare.name not in taken and unary_kind(cells[spare.master]) == "inverter"]
             if direct:
-                choice = nearest(direct, nets)
+                option = nearest(direct, nets)
                 inverter = None
             elif inverted and inverters:
-                choice = nearest(inverted, nets)
-                inverter = nearest(inverters, [net for pin, net in gate_pins[instance].items() if pin in cells[master].outputs])
-            elif any(fits[(master, spare_master)] for spare_master in spare_types):
-                raise EcoError(f"no free spare is left for gate {source} of type {master}: every spare that takes it "
-                               f"is used (types {', '.join(spare_types)})")
+                option = nearest(inverted, nets)
+                inverter = nearest(inverters, [net for pin, net in gate_pins[instance].items()
+                                               if pin in cells[master].outputs])[0]
+            elif blocked:
+                raise EcoError(f"{CONSTANT_REFUSAL} in the module of any fitting free spare (gate {source} of type "
+                               f"{master}; {', '.join(blocked[:5])} have none)")
             else:
+                used = [spare.name for spare in spare_set.gates if spare not in free or spare.name in taken
+                        if any(fit(master, spare))]
+                if used:
+                    raise EcoError(f"no free spare is left for gate {source} of type {master}: every spare that "
+                                   f"takes it ({', '.join(used[:5])}) is used by an earlier change or by this one")
                 raise EcoError(f"the spare set cannot take gate type {master} ({source}): none of "
                                f"{', '.join(spare_types)} computes its function, or its inverse with a spare inverter, "
                                f"under any order of its inputs")
+            choice, pin_map, high = option
             taken.add(choice.name)
-            pin_map, _flag = fits[(master, choice.master)]
             for net in nets:
-                net_places[net].append(choice.place)
+                if net != "<1>":
+                    net_places[net].append(choice.place)
             if inverter is not None:
                 taken.add(inverter.name)
-            mapped.append((instance, master, source, choice, pin_map, inverter))
+            mapped.append((instance, master, source, choice, pin_map, high, inverter))
 
-        # Rewrite the connections onto the spares' pins, with an inverter after a spare of the inverse function
+        # Rewrite the connections onto the spares' pins, with an inverter after a spare of the inverse function and
+        # each held-high pin on its module's tie-high net, which the change creates where the tie-high has no net
         spare_connections = []
-        for instance, master, source, choice, pin_map, inverter in reversed(mapped):
+        high_nets = {}
+
+        def high_net(spare):
+            tie = spare_set.highs[spare.module]
+            if tie.name not in high_nets:
+                if tie.net is None:
+                    high_nets[tie.name] = f"{args.prefix}_net_{len(new_nets)}"
+                    new_nets.append(high_nets[tie.name])
+                    spare_connections.append((tie.name, tie.output, high_nets[tie.name], True))
+                else:
+                    high_nets[tie.name] = tie.net
+                tie_highs.append(tie)
+            return high_nets[tie.name]
+
+        for instance, master, source, choice, pin_map, high, inverter in reversed(mapped):
             used_spares.append((choice, instance, master, source))
             spare_output = next(iter(cells[choice.master].outputs))
             for pin, net in gate_pins[instance].items():
-                if pin in pin_map:
+                if pin in pin_map and net == "<1>":
+                    spare_connections.append((choice.name, pin_map[pin], high_net(choice), False))
+                    held[choice.name].append(pin_map[pin])
+                elif pin in pin_map:
                     spare_connections.append((choice.name, pin_map[pin], net, False))
                 elif inverter is None:
                     spare_connections.append((choice.name, spare_output, net, True))
@@ -783,6 +912,9 @@ def main():
                     spare_connections.append((choice.name, spare_output, middle, True))
                     spare_connections.append((inverter.name, cells[inverter.master].inputs[0], middle, False))
                     spare_connections.append((inverter.name, next(iter(cells[inverter.master].outputs)), net, True))
+            for pin in high:
+                spare_connections.append((choice.name, pin, high_net(choice), False))
+                held[choice.name].append(pin)
         connections = spare_connections
         new_cells = []
         used = {spare.name for spare, *_rest in used_spares}
@@ -811,11 +943,19 @@ def main():
         x, y = target if target else (0, 0)
         lines.append(f"  {{{instance} {master} {x} {y}}}")
     lines.append("}")
+
+    def tie_list(spare):
+        return "{" + " ".join(tcl_word(tcl_name(net, escaped)) for net in spare.ties) + "}"
+
+    # Each spare carries its module's tie-low nets, on which the layout script finds it still free
     lines.append("set eco_spares {")
-    lines.extend(f"  {{{spare.name} {spare.master}}}" for spare, *_rest in used_spares)
+    lines.extend(f"  {{{spare.name} {spare.master} {tie_list(spare)}}}" for spare, *_rest in used_spares)
+    lines.append("}")
+    lines.append("set eco_tie_highs {")
+    lines.extend(f"  {{{tie.name} {tie.master}}}" for tie in tie_highs)
     lines.append("}")
     lines.append("set eco_repair_spares {")
-    lines.extend(f"  {{{spare.name} {kind} {input_pin} {output_pin}}}"
+    lines.extend(f"  {{{spare.name} {kind} {input_pin} {output_pin} {tie_list(spare)}}}"
                  for spare, kind, input_pin, output_pin in repair_spares)
     lines.append("}")
     lines.append("set eco_new_nets {")
@@ -864,7 +1004,11 @@ def main():
         report.append(f"Spare cells used: {len(used_spares)}")
         for spare, instance, master, source in used_spares:
             report.append(f"  {spare.name} {spare.master} at ({spare.place[0] / 1000:.3f}, {spare.place[1] / 1000:.3f}) "
-                          f"um for {instance} (copy of {source} {master})")
+                          f"um for {instance} (copy of {source} {master})"
+                          + (f", {' '.join(held[spare.name])} held high" if held.get(spare.name) else ""))
+        report.append(f"Tie-high cells used: {len(tie_highs)}")
+        for tie in tie_highs:
+            report.append(f"  {tie.name} {tie.master} at ({tie.place[0] / 1000:.3f}, {tie.place[1] / 1000:.3f}) um")
         report.append(f"Cells left in place without a load: {len(kept_cells)}")
         for name, master in kept_cells:
             report.append(f"  {name} {master}")

@@ -7,23 +7,49 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Each refusal: its name, what it covers, the changed netlist that must be refused and the message, and its good twin
-# with the spare that must take the gate
+# Each refusal: its name, what it covers, the start and changed netlist that must be refused with the message, then
+# its good twin's start and changed netlist, the spare that must take the gate and the lines that the patch list must
+# hold
 CASES = [
-    ("type", "a gate type that no spare takes", "new_type_bad.v",
-     r"the spare set cannot take gate type MAJx2_ASAP7_75t_L \(west_and\)", "new_type_good.v", "spare_control_7"),
-    ("constant", "a copied gate with an input held high", "new_tie_bad.v",
-     r"a copied gate takes a constant input, which the layout has no tie for", "new_tie_good.v", "spare_control_6"),
-    ("reach", "a gate whose only fitting spare is out of reach", "new_reach_bad.v",
-     r"no fitting free spare lies within {reach:g} um of every net of the gate", "new_reach_good.v", "spare_result_2"),
+    ("type", "a gate type that no spare takes", "start", "new_type_bad.v",
+     r"the spare set cannot take gate type MAJx2_ASAP7_75t_L \(west_and\)",
+     "start", "new_type_good.v", "spare_control_7", []),
+    ("constant", "a copied gate with an input held high, on a start without a tie-high", "start", "new_tie_bad.v",
+     r"a copied gate takes a constant input, which the layout has no tie for$",
+     "start_high", "new_tie_bad.v", "spare_control_7",
+     [r"\{spare_control_high_0 H \{(test_net_\d+)\}\}", r"\{spare_control_7 A2 \{{1}\}\}"]),
+    ("constant module", "a copied gate with an input held high, whose only fitting spare's module has no tie-high",
+     "start_high", "new_tie_east.v",
+     r"a copied gate takes a constant input, which the layout has no tie for in the module of any fitting free spare",
+     "start_high_east", "new_tie_east.v", "spare_result_2",
+     [r"\{spare_result_high_0 H \{(test_net_\d+)\}\}", r"\{spare_result_2 [AB] \{{1}\}\}"]),
+    ("held high", "a gate that only a spare with an input held high takes", "start", "new_high_spare.v",
+     r"the spare set cannot take gate type AO32x1_ASAP7_75t_L \(west_and\)",
+     "start_high", "new_high_spare.v", "spare_control_8",
+     [r"\{spare_control_high_0 H \{(test_net_\d+)\}\}", r"\{spare_control_8 [AB]\d \{{1}\}\}"]),
+    ("reach", "a gate whose only fitting spare is out of reach", "start", "new_reach_bad.v",
+     r"no fitting free spare lies within {reach:g} um of every net of the gate",
+     "start", "new_reach_good.v", "spare_result_2", []),
+    ("reach after the move", "a gate beside its spare whose old next-state input comes from far away, which only the "
+     "moved register's own pin had put within reach", "start", "new_reach_moved_bad.v",
+     r"no fitting free spare lies within {reach:g} um of every net of the gate",
+     "start", "new_reach_moved_good.v", "spare_result_2", []),
+    ("taken", "a spare that an earlier change took", "start_taken", "new_taken_bad.v",
+     r"no free spare is left for gate east_xor of type XOR2x1_ASAP7_75t_L: every spare that takes it "
+     r"\(spare_result_2\) is used",
+     "start", "new_taken_good.v", "spare_result_2", []),
 ]
 
+# Layout of each start netlist, where it differs from the start's own
+DEFS = {"start_taken": "start"}
 
-def compare(args, case, netlist):
-    out = Path(args.out) / f"{case}_{Path(netlist).stem}"
+
+def compare(args, case, start, netlist):
+    out = Path(args.out) / f"{case.replace(' ', '_')}_{start}_{Path(netlist).stem}"
     out.mkdir(parents=True, exist_ok=True)
+    layout = DEFS.get(start, start)
     command = [sys.executable, args.script, "--new", str(Path(args.cases) / netlist),
-               "--start", str(Path(args.cases) / "start.v"), "--start-def", str(Path(args.cases) / "start.def"),
+               "--start", str(Path(args.cases) / f"{start}.v"), "--start-def", str(Path(args.cases) / f"{layout}.def"),
                "--liberty", *args.liberty, "--lef", *args.lef, "--prefix", "test",
                "--tcl", str(out / "changes.tcl"), "--report", str(out / "changes.txt"),
                "--spares", args.spares, "--spare-reach", str(args.spare_reach)]
@@ -33,8 +59,8 @@ def compare(args, case, netlist):
     return result, out
 
 
-def check_refusal(args, case, netlist, pattern):
-    result, out = compare(args, case, netlist)
+def check_refusal(args, case, start, netlist, pattern):
+    result, out = compare(args, case, start, netlist)
     lines = result.stderr.strip().splitlines()
     if "Traceback" in result.stderr:
         return f"the comparison crashed (see {out}/stderr.log)"
@@ -46,8 +72,8 @@ def check_refusal(args, case, netlist, pattern):
     return None
 
 
-def check_twin(args, case, netlist, spare):
-    result, out = compare(args, case, netlist)
+def check_twin(args, case, start, netlist, spare, wiring):
+    result, out = compare(args, case, start, netlist)
     if result.returncode != 0:
         lines = result.stderr.strip().splitlines()
         return f"the good twin was refused: {lines[-1] if lines else 'exit ' + str(result.returncode)}"
@@ -57,12 +83,20 @@ def check_twin(args, case, netlist, spare):
     missing = [text for text in needed if text not in report]
     if missing or "set eco_mode metal" not in patch:
         return f"the report lacks {missing or ['the metal mode']}"
+
+    # Each wiring line may name the net that an earlier one found, as {1}
+    found = []
+    for pattern in wiring:
+        match = re.search(pattern.replace("{1}", re.escape(found[0]) if found else "{1}"), patch)
+        if not match:
+            return f"the patch list lacks a connection like {pattern}"
+        found.extend(match.groups())
     return None
 
 
 def check_chain(args):
     # A cone of two gates in a chain must take two spares, each pin wired once
-    result, out = compare(args, "chain", "new_chain.v")
+    result, out = compare(args, "chain", "start", "new_chain.v")
     if result.returncode != 0:
         lines = result.stderr.strip().splitlines()
         return f"the chain was refused: {lines[-1] if lines else 'exit ' + str(result.returncode)}"
@@ -100,9 +134,9 @@ def main():
     args = parser.parse_args()
 
     misses = 0
-    for case, title, bad, pattern, good, spare in CASES:
-        for label, fault in (("refused", check_refusal(args, case, bad, pattern)),
-                             ("good twin taken", check_twin(args, case, good, spare))):
+    for case, title, bad_start, bad, pattern, good_start, good, spare, wiring in CASES:
+        for label, fault in (("refused", check_refusal(args, case, bad_start, bad, pattern)),
+                             ("good twin taken", check_twin(args, case, good_start, good, spare, wiring))):
             if fault:
                 misses += 1
                 print(f"eco-tests: FAIL {case} ({title}), {label}: {fault}", flush=True)

@@ -17,9 +17,11 @@ module eco_diff_case (clk, in0, in1, in2, in3, in4, in5);
   wire q6;
   wire q7;
   wire q8;
+  wire q9;
   wire n_and;
   wire n_or;
   wire n_east;
+  wire n_far;
 
   DFFHQNx1_ASAP7_75t_L state_0 (.CLK(clk), .D(in0), .QN(q0));
   DFFHQNx1_ASAP7_75t_L state_1 (.CLK(clk), .D(in1), .QN(q1));
@@ -34,4 +36,7 @@ module eco_diff_case (clk, in0, in1, in2, in3, in4, in5);
   DFFHQNx1_ASAP7_75t_L state_7 (.CLK(clk), .D(in5), .QN(q7));
   AND2x2_ASAP7_75t_L east_and (.A(q6), .B(q7), .Y(n_east));
   DFFHQNx1_ASAP7_75t_L state_8 (.CLK(clk), .D(n_east), .QN(q8));
+
+  NOR2x1_ASAP7_75t_L west_far (.A(q2), .B(q3), .Y(n_far));
+  DFFHQNx1_ASAP7_75t_L state_9 (.CLK(clk), .D(n_far), .QN(q9));
 endmodule

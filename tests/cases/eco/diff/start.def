@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN eco_diff_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 330000 40000 ) ;
-COMPONENTS 28 ;
+COMPONENTS 31 ;
     - state_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 5000 10260 ) N ;
     - state_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 5000 11340 ) N ;
     - state_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 5000 12420 ) N ;
@@ -17,6 +17,8 @@ COMPONENTS 28 ;
     - state_7 DFFHQNx1_ASAP7_75t_L + PLACED ( 300000 11340 ) N ;
     - east_and AND2x2_ASAP7_75t_L + PLACED ( 306000 10260 ) N ;
     - state_8 DFFHQNx1_ASAP7_75t_L + PLACED ( 310000 10260 ) N ;
+    - west_far NOR2x1_ASAP7_75t_L + PLACED ( 12000 14580 ) N ;
+    - state_9 DFFHQNx1_ASAP7_75t_L + PLACED ( 293000 10260 ) N ;
     - spare_control_tie_0 TIELOx1_ASAP7_75t_L + FIXED ( 24000 15660 ) N ;
     - spare_control_tie_1 TIELOx1_ASAP7_75t_L + FIXED ( 24540 15660 ) N ;
     - spare_control_0 INVx2_ASAP7_75t_L + FIXED ( 25080 15660 ) N ;
@@ -27,6 +29,7 @@ COMPONENTS 28 ;
     - spare_control_5 AND2x2_ASAP7_75t_L + FIXED ( 30600 15660 ) N ;
     - spare_control_6 OR2x2_ASAP7_75t_L + FIXED ( 31900 15660 ) N ;
     - spare_control_7 AO21x1_ASAP7_75t_L + FIXED ( 33200 15660 ) N ;
+    - spare_control_8 AO33x2_ASAP7_75t_L + FIXED ( 34500 15660 ) N ;
     - spare_result_tie_0 TIELOx1_ASAP7_75t_L + FIXED ( 290000 15660 ) N ;
     - spare_result_0 INVx2_ASAP7_75t_L + FIXED ( 290540 15660 ) N ;
     - spare_result_1 BUFx4_ASAP7_75t_L + FIXED ( 291350 15660 ) N ;

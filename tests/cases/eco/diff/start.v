@@ -1,4 +1,4 @@
-// Start of the comparison tests: west and east registers, a spare module near each and a reserve gate
+// Start of the comparison tests: west and east registers, one beside the east module fed from the west, a spare module near each and a reserve gate
 
 module eco_diff_case (clk, in0, in1, in2, in3, in4, in5);
   input clk;
@@ -17,9 +17,11 @@ module eco_diff_case (clk, in0, in1, in2, in3, in4, in5);
   wire q6;
   wire q7;
   wire q8;
+  wire q9;
   wire n_and;
   wire n_or;
   wire n_east;
+  wire n_far;
   wire spare_control_tie_0_low;
   wire spare_control_tie_1_low;
   wire spare_result_tie_0_low;
@@ -39,6 +41,9 @@ module eco_diff_case (clk, in0, in1, in2, in3, in4, in5);
   AND2x2_ASAP7_75t_L east_and (.A(q6), .B(q7), .Y(n_east));
   DFFHQNx1_ASAP7_75t_L state_8 (.CLK(clk), .D(n_east), .QN(q8));
 
+  NOR2x1_ASAP7_75t_L west_far (.A(q2), .B(q3), .Y(n_far));
+  DFFHQNx1_ASAP7_75t_L state_9 (.CLK(clk), .D(n_far), .QN(q9));
+
   TIELOx1_ASAP7_75t_L spare_control_tie_0 (.L(spare_control_tie_0_low));
   TIELOx1_ASAP7_75t_L spare_control_tie_1 (.L(spare_control_tie_1_low));
   INVx2_ASAP7_75t_L spare_control_0 (.A(spare_control_tie_0_low));
@@ -49,6 +54,7 @@ module eco_diff_case (clk, in0, in1, in2, in3, in4, in5);
   AND2x2_ASAP7_75t_L spare_control_5 (.A(spare_control_tie_0_low), .B(spare_control_tie_0_low));
   OR2x2_ASAP7_75t_L spare_control_6 (.A(spare_control_tie_0_low), .B(spare_control_tie_0_low));
   AO21x1_ASAP7_75t_L spare_control_7 (.A1(spare_control_tie_1_low), .A2(spare_control_tie_1_low), .B(spare_control_tie_1_low));
+  AO33x2_ASAP7_75t_L spare_control_8 (.A1(spare_control_tie_1_low), .A2(spare_control_tie_1_low), .A3(spare_control_tie_1_low), .B1(spare_control_tie_1_low), .B2(spare_control_tie_1_low), .B3(spare_control_tie_1_low));
 
   TIELOx1_ASAP7_75t_L spare_result_tie_0 (.L(spare_result_tie_0_low));
   INVx2_ASAP7_75t_L spare_result_0 (.A(spare_result_tie_0_low));
