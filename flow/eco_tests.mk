@@ -13,6 +13,10 @@ ECO_TEST_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 ECO_TEST_HOLD_RAISE ?= 5
 ECO_TEST_SETUP_RAISE ?= 10
 
+# The stop after four spare buffers is tested with the hold margin this far above the hold slack, which four buffers
+# cannot reach, in ps
+ECO_TEST_HOLD_STOP_RAISE ?= 500
+
 # Layout of the apply tests, from a hand-written netlist through the flow's stages
 ECO_TEST_DESIGN = eco_apply_case
 ECO_TEST_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/flow_targets.mk \
@@ -45,11 +49,14 @@ $(ECO_TEST_RESULTS)/6_final.odb: $(ECO_TEST_INPUTS)
 		|| (tail -20 $(ECO_TEST_DIR)/layout.log; exit 1) &&) true
 	@echo "eco-tests: small layout routed"
 
-# Hold repair with spare buffers and the setup stop of the apply script, on that layout
+# Hold repair with spare buffers and its stop, the setup stop, a taken spare, a cone of three gates and an input
+# held high, on that layout
 eco-tests-apply: $(ECO_TEST_RESULTS)/6_final.odb
 	@echo "eco-tests: apply script"
 	python3 tests/eco/test_eco_apply.py --results $(ECO_TEST_RESULTS) --new $(ECO_TEST_CASES)/apply/new.v \
+		--chain $(ECO_TEST_CASES)/apply/new_chain.v --high $(ECO_TEST_CASES)/apply/new_high.v \
 		--diff-script $(ECO_TEST_DIFF_SCRIPT) --apply-script $(CURDIR)/$(ECO_TEST_APPLY_SCRIPT) \
 		--liberty $(ECO_LIBERTY) --lef $(ECO_TEST_LEF) --spares '$(ECO_TEST_SPARES)' --spare-reach $(ECO_TEST_REACH) \
 		--logs $(ECO_TEST_DIR)/flow/logs/asap7/$(ECO_TEST_DESIGN) --out $(ECO_TEST_DIR)/apply \
-		--hold-raise $(ECO_TEST_HOLD_RAISE) --setup-raise $(ECO_TEST_SETUP_RAISE) -- $(ECO_TEST_FLOW)
+		--hold-raise $(ECO_TEST_HOLD_RAISE) --setup-raise $(ECO_TEST_SETUP_RAISE) \
+		--hold-stop-raise $(ECO_TEST_HOLD_STOP_RAISE) -- $(ECO_TEST_FLOW)

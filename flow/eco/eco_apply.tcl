@@ -74,8 +74,10 @@ foreach entry $eco_new_cells {
     lappend new_insts $inst
 }
 
-# A spare is free while its output has no net and every input sits on a net driven by a tie cell, which has no input
-proc spare_is_free {inst} {
+# A spare is free while its output has no net and every input sits on one of its module's tie-low nets, which the
+# patch list names, each driven by a single tie cell that has no input
+proc spare_is_free {inst ties} {
+    global block
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} {
             continue
@@ -85,18 +87,18 @@ proc spare_is_free {inst} {
             if {$net ne "NULL"} {
                 return 0
             }
-        } elseif {$net eq "NULL"} {
+            continue
+        }
+        if {$net eq "NULL" || [lsearch -exact $ties [$net getName]] < 0} {
             return 0
-        } else {
-            foreach term [$net getITerms] {
-                if {![$term isOutputSignal]} {
-                    continue
-                }
-                foreach driver_pin [[$term getInst] getITerms] {
-                    if {[$driver_pin isInputSignal]} {
-                        return 0
-                    }
-                }
+        }
+        set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach driver_pin [[lindex $drivers 0] getITerms] {
+            if {[$driver_pin isInputSignal]} {
+                return 0
             }
         }
     }
@@ -124,16 +126,27 @@ proc release_spare {inst} {
 
 # Check and release the spares that take the cone
 foreach entry $eco_spares {
-    lassign $entry name master_name
+    lassign $entry name master_name ties
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
         error "eco: no spare $name of $master_name"
     }
-    if {![spare_is_free $inst]} {
+    if {![spare_is_free $inst $ties]} {
         error "eco: spare $name is not free"
     }
     release_spare $inst
     puts "eco: spare $name $master_name at [$inst getLocation] takes a gate of the cone"
+}
+
+# Release the tie-high cells that hold spare inputs high
+foreach entry $eco_tie_highs {
+    lassign $entry name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+        error "eco: no tie-high $name of $master_name"
+    }
+    release_spare $inst
+    puts "eco: tie-high $name at [$inst getLocation] holds spare inputs high"
 }
 
 # Connect the new cells, or the spares, moving a spare's input off its tie net
@@ -150,6 +163,10 @@ foreach entry $eco_connections {
         lappend touched_nets [[$iterm getNet] getName]
         lappend emptied_nets [[$iterm getNet] getName]
         $iterm disconnect
+    }
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend untouched $net
     }
     $iterm connect $net
     lappend touched_nets $net_name
@@ -301,9 +318,9 @@ proc nearest_spares {kind x y count} {
     global block eco_repair_spares
     set found {}
     foreach entry $eco_repair_spares {
-        lassign $entry name spare_kind
+        lassign $entry name spare_kind - - ties
         set inst [$block findInst $name]
-        if {$spare_kind eq $kind && [spare_is_free $inst]} {
+        if {$spare_kind eq $kind && [spare_is_free $inst $ties]} {
             lassign [$inst getLocation] spare_x spare_y
             lappend found [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $entry]
         }

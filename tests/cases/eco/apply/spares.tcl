@@ -1,7 +1,8 @@
 # Spare module of the apply tests
 
-# Place one module as the second base names it: gates spare_control_N, every input on the tie net of its tie cell
-set masters {INVx2 INVx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1}
+# Place one module as the bases name it: gates spare_control_N, every input on the tie net of its tie cell, and a
+# tie-high cell with its output open. Five buffers let hold repair reach its limit of four.
+set masters {INVx2 INVx2 BUFx4 BUFx4 BUFx4 BUFx4 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -33,6 +34,7 @@ foreach name $masters {
     }
     lappend cells $inst
 }
+lappend cells [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] spare_control_high_0]
 
 # Fix the module in one row, one site apart, and keep repair off it
 foreach inst $cells {
@@ -44,4 +46,4 @@ foreach inst $cells {
 }
 $tie_net setDoNotTouch 1
 global_connect
-puts "spares: [expr {[llength $cells] - 1}] spare gates and 1 tie cell at [$box yMin]"
+puts "spares: [expr {[llength $cells] - 2}] spare gates, 1 tie-low and 1 tie-high cell at [$box yMin]"
