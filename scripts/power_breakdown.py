@@ -857,6 +857,7 @@ def main():
 
     # What the hold buffers drive, through any further buffers
     hold_ends = Counter()
+    hold_power = defaultdict(float)
     for name in holds:
         ends = set()
         stack, seen = [name], set()
@@ -872,6 +873,7 @@ def main():
                     else:
                         ends.add(pin_kind(kinds, sink, pin))
         hold_ends[" + ".join(sorted(ends)) or "nothing"] += 1
+        hold_power[" + ".join(sorted(ends)) or "nothing"] += rows[name][4]
 
     # Units
     unit_rows = []
@@ -897,8 +899,8 @@ def main():
                 threshold_rows)
     write_table(out / "buffers.tsv", ["class", "origin"] + POWER_HEADER, origin_rows)
     write_table(out / "masters.tsv", ["class", "master"] + POWER_HEADER, master_rows)
-    write_table(out / "hold.tsv", ["chain_end", "hold_buffers"],
-                [[end, str(count)] for end, count in hold_ends.most_common()])
+    write_table(out / "hold.tsv", ["chain_end", "hold_buffers", "power_mw"],
+                [[end, str(count), f"{hold_power[end] * 1e3:.3f}"] for end, count in hold_ends.most_common()])
     if units_known:
         write_table(out / "units.tsv", ["unit"] + POWER_HEADER + [f"{kind}_mw" for kind in CLASS_NAMES], unit_rows)
 
