@@ -64,6 +64,8 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 19-release-2.0            rev2_eco1     sign-off     +38.7   0       +4.6                    7,258
 19-release-2.0            rev2_eco1     DRC seed 2                                     0
 19-release-2.0            rev2_eco1     DRC seed 3                                     0
+20-power-breakdown        shell_tile    power split                                          5,245
+20-power-breakdown        rev2_eco1     power split                                          7,258
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -117,3 +119,8 @@ The row of record 18 is a trial ECO in metal through the spine band on the
 second base (``rev2_band_trial``), from the ECO script's own report. It is a
 test, not a release, and its sign-off run covered the frozen and goal checks
 alone.
+
+The rows of record 20 split the power of release 2.0's tile and hand-off top
+by cell class, threshold and unit, from the sign-off command's power check
+alone on their layouts. They carry no timing figures, and their area is that
+of the layouts in record 19.
