@@ -55,7 +55,7 @@ eco-tests-apply: $(ECO_TEST_RESULTS)/6_final.odb
 	@echo "eco-tests: apply script"
 	python3 tests/eco/test_eco_apply.py --results $(ECO_TEST_RESULTS) --new $(ECO_TEST_CASES)/apply/new.v \
 		--chain $(ECO_TEST_CASES)/apply/new_chain.v --high $(ECO_TEST_CASES)/apply/new_high.v \
-		--diff-script $(ECO_TEST_DIFF_SCRIPT) --apply-script $(CURDIR)/$(ECO_TEST_APPLY_SCRIPT) \
+		--diff-script $(ECO_TEST_DIFF_SCRIPT) --apply-script $(abspath $(ECO_TEST_APPLY_SCRIPT)) \
 		--liberty $(ECO_LIBERTY) --lef $(ECO_TEST_LEF) --spares '$(ECO_TEST_SPARES)' --spare-reach $(ECO_TEST_REACH) \
 		--logs $(ECO_TEST_DIR)/flow/logs/asap7/$(ECO_TEST_DESIGN) --out $(ECO_TEST_DIR)/apply \
 		--hold-raise $(ECO_TEST_HOLD_RAISE) --setup-raise $(ECO_TEST_SETUP_RAISE) \

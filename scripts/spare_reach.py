@@ -83,7 +83,7 @@ def main():
         raise ReachError(f"{len(unplaced)} instances of the netlist have no place in the DEF, such as {unplaced[:3]}")
 
     # Find the free spares by the comparison's rule
-    spares = eco_diff.find_spares(SimpleNamespace(netlist=netlist), cells, args.spares, places)
+    spares = eco_diff.find_spares(SimpleNamespace(netlist=netlist), cells, args.spares, places).free
     if not spares:
         raise ReachError(f"no free spare matches {args.spares}")
     placed_types = {master for name, (master, _pins) in netlist.instances.items()
@@ -97,23 +97,45 @@ def main():
     print(f"spare_reach: {len(spares)} free spares of {len(by_type)} types, "
           + ", ".join(f"{len(by_type[name])} {name.split('_')[0]}" for name in types))
 
-    # Collect the top's own registers by unit; the tiles' registers sit inside their macros
+    # Collect the top's own registers by unit, each with the other pins of its next-state net; the tiles' registers
+    # sit inside their macros
+    pins_on = defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            pins_on[net].append((name, pin))
     registers = defaultdict(list)
-    for name, (master, _pins) in netlist.instances.items():
+    unplaced = []
+    for name, (master, pins) in netlist.instances.items():
         cell = cells.get(master)
-        if cell is not None and cell.kind == "flop":
-            registers[unit_of(name)].append(places[name])
-    count = sum(len(places_) for places_ in registers.values())
+        if cell is None or cell.kind != "flop":
+            continue
+        data = [pin for pin in cell.inputs if pin not in cell.clocks and pin not in eco_diff.SCAN_HOLD and pin in pins]
+        if len(data) != 1:
+            raise ReachError(f"register {name} has data pins {data or 'none'}, not one")
+        others = [places[other] for other, pin in pins_on[pins[data[0]]] if (other, pin) != (name, data[0])]
+        if not others:
+            unplaced.append(name)
+        registers[unit_of(name)].append((places[name], others))
+    count = sum(len(entries) for entries in registers.values())
     if count == 0:
         raise ReachError(f"{args.netlist} holds no register")
+    if unplaced:
+        raise ReachError(f"{len(unplaced)} registers have no other placed pin on their next-state net, such as "
+                         f"{unplaced[:3]}")
     print(f"spare_reach: {count} registers in {len(registers)} units")
 
-    # Measure from each register's place, which the comparison takes for its D pin, to the nearest free spare of each
-    # type, by the comparison's Manhattan distance between instance places
+    # Measure by the comparison's reach rule, over the pins that each net has after a change of one gate in front of
+    # the register that takes the old next state as an input: the new net joins the spare and the register's D pin,
+    # and the old next-state net keeps its driver and other loads but loses that D pin. A spare reaches the register
+    # when both lie within reach, by the comparison's Manhattan distance between instance places.
     limit = args.reach * units
 
-    def nearest(place, targets):
-        return min((abs(x - place[0]) + abs(y - place[1]) for x, y in targets), default=float("inf"))
+    def span(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def nearest(place, others, targets):
+        return min((max(span(place, target), min(span(other, target) for other in others)) for target in targets),
+                   default=float("inf"))
 
     rows = []
     totals = [0] * len(types)
@@ -122,8 +144,8 @@ def main():
         within = [0] * len(types)
         every = 0
         farthest = 0.0
-        for place in registers[unit]:
-            distances = [nearest(place, by_type.get(name, [])) for name in types]
+        for place, others in registers[unit]:
+            distances = [nearest(place, others, by_type.get(name, [])) for name in types]
             hits = [distance <= limit for distance in distances]
             for index, hit in enumerate(hits):
                 within[index] += hit
@@ -139,7 +161,8 @@ def main():
     # Write the table, shares in percent of the unit's registers
     short = [name.split("_")[0] for name in types]
     header = ["unit", "registers", "every type"] + short + ["farthest (um)"]
-    lines = [f"# Free spares within {args.reach:g} um of each register's place, from {args.netlist} and {args.def_path}",
+    lines = [f"# Free spares within {args.reach:g} um of each register and of the other pins of its next-state net, "
+             f"from {args.netlist} and {args.def_path}",
              "\t".join(header)]
     for unit, total, every, within, farthest in rows:
         lines.append("\t".join([unit, str(total), f"{100 * every / total:.1f}"]

@@ -255,20 +255,24 @@ puts "eco: moved endpoints, setup slack [format %.1f $worst_setup] ps, hold slac
 
 # Stop on a touched net with more than one driver, or a moved endpoint that no timed path reaches. Either means a
 # wrong patch list, and the timer would give the endpoint an unbounded slack that passes every margin.
-foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
+proc check_wiring {} {
+    global block touched_nets worst_setup worst_hold
+    foreach name [lsort -unique $touched_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]
+        incr drivers [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? 1 : [continue]}}]]
+        if {$drivers > 1} {
+            error "eco: net $name has $drivers drivers"
+        }
     }
-    set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]
-    incr drivers [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? 1 : [continue]}}]]
-    if {$drivers > 1} {
-        error "eco: net $name has $drivers drivers"
+    if {$worst_setup >= 1e29 || $worst_hold >= 1e29} {
+        error "eco: a moved endpoint has no timed path"
     }
 }
-if {$worst_setup >= 1e29 || $worst_hold >= 1e29} {
-    error "eco: a moved endpoint has no timed path"
-}
+check_wiring
 
 # Repair the moved endpoints where they miss a margin, with every other net and start cell left untouched
 if {!$metal && ($worst_setup < $setup_margin || $worst_hold < $hold_margin)} {
@@ -381,6 +385,9 @@ while {$metal && $worst_hold < $hold_margin} {
     set worst_setup [endpoint_slack max]
     set worst_hold [endpoint_slack min]
     puts "eco: after spare repair, setup slack [format %.1f $worst_setup] ps, hold slack [format %.1f $worst_hold] ps"
+
+    # Check the repair's nets as the change's own, so that a spare wired twice cannot pass on an unbounded slack
+    check_wiring
 }
 set touched_nets [lsort -unique $touched_nets]
 

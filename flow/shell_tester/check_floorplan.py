@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 ASPECT = 1.5
@@ -100,6 +101,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="abstracts of the tile and the SRAMs")
     parser.add_argument("--variables", help="NAME=value lines of the flow's settings")
     parser.add_argument("--spares", type=int, help="spare gates that the floorplan places")
+    parser.add_argument("--tie-highs", type=int, default=0,
+                        help="tie-high cells of the spare modules, one a module on a base that has them")
     args = parser.parse_args()
 
     failures = []
@@ -184,7 +187,8 @@ def main():
     if args.spares is not None:
         spares = {name: value for name, value in components.items() if name.startswith("spare_")}
         ties = {name for name, (master, _) in spares.items() if master.startswith("TIELO")}
-        gates = {name: value for name, value in spares.items() if name not in ties}
+        highs = {name for name, (master, _) in spares.items() if master.startswith("TIEHI")}
+        gates = {name: value for name, value in spares.items() if name not in ties and name not in highs}
         check(len(gates) == args.spares, f"{len(gates)} spare gates, wanted {args.spares}")
         check(all(place is not None for _, place in spares.values())
               and all(token_fixed(args.layout, name) for name in spares), f"{len(spares)} spare and tie cells fixed")
@@ -205,6 +209,31 @@ def main():
             elif len({net for _, net in pins_of[name]}) > 1:
                 bad.append(f"{name} has inputs on {len({net for _, net in pins_of[name]})} tie nets")
         check(not bad, f"spare gates tied and open ({len(bad)} faults{': ' + ', '.join(bad[:5]) if bad else ''})")
+
+        # Tie-high cells, one in a module's row among its gates, driving only that module's spare inputs
+        def module(name):
+            place = spares[name][1]
+            return re.sub(r"_(?:tie_|high_)?\d+$", "", name), place[1] if place else None
+        check(len(highs) == args.tie_highs, f"{len(highs)} tie-high cells in the spare modules, wanted {args.tie_highs}")
+        gate_modules = defaultdict(set)
+        for name in gates:
+            gate_modules[module(name)].add(name)
+        high_faults = []
+        seen = defaultdict(list)
+        for name in sorted(highs):
+            seen[module(name)].append(name)
+            if not gate_modules.get(module(name)):
+                high_faults.append(f"{name} stands in no module's row")
+            for pin, net in pins_of.get(name, []):
+                strangers = [f"{inst}/{load}" for inst, load in nets[net]
+                             if inst != name and (inst not in gate_modules.get(module(name), ())
+                                                  or load in ("Y", "Z", "ZN"))]
+                if strangers:
+                    high_faults.append(f"{name}/{pin} drives {', '.join(strangers[:3])}")
+        high_faults.extend(f"{len(names)} tie-high cells in the module of {names[0]}"
+                           for names in seen.values() if len(names) > 1)
+        check(not high_faults, f"tie-high cells in their modules and driving only their spare inputs "
+                               f"({len(high_faults)} faults{': ' + ', '.join(high_faults[:5]) if high_faults else ''})")
 
     # Routing layers of the flow
     if args.variables:

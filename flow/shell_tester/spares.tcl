@@ -8,6 +8,11 @@ set spare_suffix _ASAP7_75t_L
 set tie_master TIELOx1_ASAP7_75t_L
 set tie_fanout 12
 
+# A base can give each module a tie-high cell with its output open, from which a metal-only change holds a spare's
+# input high. The second base has none, and its layout must stay as released.
+set tie_high [expr {[info exists ::env(SPARE_TIE_HIGH)] && $::env(SPARE_TIE_HIGH)}]
+set tie_high_master TIEHIx1_ASAP7_75t_L
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -182,6 +187,8 @@ proc place_module {block rows taken_name masters anchor_x anchor_y} {
 # Create each cluster's modules, tie their inputs and fix them in place
 set spare_count 0
 set tie_count 0
+set tie_high_count 0
+set module_rows [dict create]
 foreach cluster $clusters {
     lassign $cluster name modules anchor_x anchor_y
     set index 0
@@ -212,15 +219,30 @@ foreach cluster $clusters {
         for {set tie 0} {$tie < $ties} {incr tie} {
             lappend masters [$db findMaster $tie_master]
         }
+        if {$tie_high} {
+            lappend masters [$db findMaster $tie_high_master]
+        }
         set module_y [expr {$anchor_y + 1.08 * $module}]
         set places [place_module $block $rows taken $masters $anchor_x $module_y]
+
+        # Stop if two modules of a cluster share a row, because an ECO tells a module by its cluster and row
+        set row_y [lindex $places 0 2]
+        if {[dict exists $module_rows $name $row_y]} {
+            error "spares: two modules of $name in the row at [um $row_y] um"
+        }
+        dict set module_rows $name $row_y 1
 
         # Ties first, then the gates with their inputs on the ties in turn
         set tie_nets {}
         set gates {}
+        set held {}
         foreach place $places {
             lassign $place master x y orient
-            if {[$master getName] eq $tie_master} {
+            if {[$master getName] eq $tie_high_master} {
+                set inst [odb::dbInst_create $block $master spare_${name}_high_$module]
+                lappend held $inst
+                incr tie_high_count
+            } elseif {[$master getName] eq $tie_master} {
                 set inst_name spare_${name}_tie_$tie_index
                 incr tie_index
                 set inst [odb::dbInst_create $block $master $inst_name]
@@ -253,7 +275,7 @@ foreach cluster $clusters {
         }
 
         # Keep repair and resizing off the module
-        foreach inst [concat $gates [lmap net $tie_nets {[lindex [$net getITerms] 0] getInst}]] {
+        foreach inst [concat $gates [lmap net $tie_nets {[lindex [$net getITerms] 0] getInst}] $held] {
             $inst setDoNotTouch 1
         }
         foreach net $tie_nets {
@@ -264,3 +286,6 @@ foreach cluster $clusters {
 }
 global_connect
 puts "spares: $spare_count spare gates and $tie_count tie cells placed and fixed"
+if {$tie_high} {
+    puts "spares: $tie_high_count tie-high cells placed and fixed, outputs open"
+}
