@@ -102,9 +102,14 @@ V5      A path through a far spare cannot close: about        medium    The same
         wire.
 V6      The spares' area was given as 0.015% of the top's     low       The floorplan description gives 16.4 um2 against    None needed.
         cell area, which counts the SRAMs and tiles.                    the top's own cell area (0.2%).
-V7      There is no constant 1: a gate that needs an input    low       None. The comparison stops on a constant input, so  The comparison's stop on a constant input
-        held high (an AO33 used as an AND2) cannot be                   such a change is an all-layer ECO; the floorplan    (``doc/eco.rst``, Limits).
-        mapped onto a spare.                                            description states it.
+V7      There is no constant 1: a gate that needs an input    low       From the third base on, each spare module holds a   ``make eco-tests``: the comparison's
+        held high (an AO33 used as an AND2) cannot be                   tie-high cell (``SPARE_TIE_HIGH``; the second base  refusals on a start without a tie-high and
+        mapped onto a spare.                                            keeps none and is placed as released). The          in a module without one and their twins
+                                                                        comparison wires a constant-1 input, or a spare     (AO32 onto AO33 with one input high), and
+                                                                        input that must be held high, to the tie-high of    the held-high input applied on the small
+                                                                        the spare's own module, and still stops on a        layout; the floorplan check's tie-high
+                                                                        constant input where the base or module has none.   count (run record "Reach, taken spares and
+                                                                                                                            tie-high cells of the metal-only ECO").
 V8      Inputs of one gate sat on two tie nets (XOR2x1,       low       Ties are assigned by gate, so every gate's inputs   ``make check-floorplan VARIANT=rev2``, which
         AO221x1), so taking it touched two tie nets, which              are on one tie net.                                 failed on the first layout (18 gates on two
         the ECO's bound of rerouted nets did not count.                                                                     tie nets) and passes on the second.

@@ -85,8 +85,10 @@ Limits
 
 The comparison stops with an error where the change adds or removes a
 register, a macro or a port, changes an output port's cone, or needs a
-constant, which the layout has no tie cell for. Such a change needs a new
-layout of the top, or a script of its own.
+constant. An all-layer ECO and a base without tie-high cells have no cell to
+take a constant from. A metal-only ECO on a base with tie-high cells takes a
+constant 1 from the spare's module (see Held-high inputs below). Such a change
+needs a new layout of the top, or a script of its own.
 
 The released top has no spare cells, so every ECO on it places new cells
 and is an all-layer change. The router may also move a few wires of
@@ -124,12 +126,27 @@ Instance                       Content
                                ``AO33x2`` (each ``_ASAP7_75t_L``)
 ``spare_<cluster>_tie_<n>``    a ``TIELOx1_ASAP7_75t_L`` that drives the net
                                ``spare_<cluster>_tie_<n>_low``
+``spare_<cluster>_high_<m>``   on a base with ``SPARE_TIE_HIGH=1`` only (the
+                               third base, ``rev3``), a
+                               ``TIEHIx1_ASAP7_75t_L`` in module ``m`` of the
+                               cluster, with its output open
 =============================  ==============================================
 
-Spares and ties are fixed and carry ``dont_touch``. A spare is free while
-every input sits on a tie net and its output has no net. The comparison
-reads the spares from the base's final netlist (``ECO_SPARES``, by default
+Spares and ties are fixed and carry ``dont_touch``. A module is the spare
+cells of one cluster in one row, because the floorplan script places each
+module in a row of its own and stops if two modules of a cluster would share
+one. A spare is free while every input sits on a tie-low net of its own
+module and its output has no net. A spare that an earlier change took has
+its inputs on the cone's nets and its output on a net, so it is never taken
+again, and the comparison then names the used spares that would have fitted.
+``spare_is_free`` in the layout script checks each spare again against the
+tie-low nets that the patch list gives for its module. The comparison reads
+the spares from the base's final netlist (``ECO_SPARES``, by default
 ``spare_*``), so the patch list never names a cell by hand.
+
+The second base (``rev2``) has no tie-high cells. ``SPARE_TIE_HIGH`` is off
+unless a base's settings set it, and with it off the spare script places
+every spare and tie cell of ``rev2`` exactly as released.
 
 Mapping the cone onto spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,11 +158,43 @@ the gate's under some order of the gate's inputs, with any spare input that
 the gate does not need left low on its tie. Where no free spare fits, a
 spare of the inverse function followed by a spare inverter is taken. Among
 the spares that fit, the comparison takes the one with the smallest sum of
-distances to the nearest pin of each of the gate's nets in the base's DEF.
+distances to the nearest pin of each of the gate's nets.
+
+Every distance is measured over the pins that the net will have after the
+change, by the Manhattan distance between instance places in the base's DEF:
+
+- a net of the base keeps its driver and its loads, less every endpoint pin
+  that the change moves off it. The moved register's D pin is a pin of the
+  new cone's output net only, so an old next-state net that the new gate
+  takes as an input is measured to its driver and other loads;
+- a net gains the pins of the spares chosen so far and of the endpoints
+  moved onto it;
+- a module's tie-high net is measured to its tie-high cell;
+- a copied net that no chosen spare drives yet is measured when the gate
+  that drives it is mapped.
+
+A net of the base with no placed pin left, or a pin without a place, stops
+the comparison.
 Where the spare set has no type that fits, the comparison stops and names
 the gate type, for example::
 
     eco_diff: the spare set cannot take gate type AO33x2_ASAP7_75t_L (_35683_): none of AND2x2_ASAP7_75t_L, ...
+
+Held-high inputs
+~~~~~~~~~~~~~~~~
+
+On a base with tie-high cells, a copied gate's constant-1 input and any spare
+input that must be held high to compute the gate (an ``AO33x2`` that takes an
+``AO32x1`` with one B input high, for example) are wired to the tie-high cell
+of the spare's own module. The fit with the fewest high inputs is taken, and
+a fit without one is always preferred. Where the tie-high cell has no net
+yet, the patch list creates one. A spare in a module without a tie-high cell
+never takes a held-high input, and where every fitting spare lies in such a
+module, or the base has no tie-high at all, the comparison stops::
+
+    eco_diff: a copied gate takes a constant input, which the layout has no tie for
+
+A constant 0 input is refused in every mode.
 
 The old gates stay in place. The moved endpoint pins leave them, so the old
 cone drives nets without a load. ``changes.txt`` lists the spares used, the
@@ -178,7 +227,7 @@ endpoint and times it again, up to four times. A setup miss stops the
 script, because a spare buffer stands in a module beside the gate and adds
 delay without splitting the wire; such a change is made as an all-layer ECO.
 The script never runs the flow's repair, which adds cells. The comparison
-takes a spare only within 100 um of every pin of the gate's nets
+takes a spare only within 100 um of every net of the gate, measured as above
 (``ECO_SPARE_REACH``), since the output slew of an x1 spare at SS reaches the
 320 ps limit at about 150 um of wire, and stops where none is that near. The
 script stops with an error if:
@@ -186,8 +235,10 @@ script stops with an error if:
 - any cell was added, removed or moved, or changed its master or placement
   status, fill included;
 - a touched net has more than one driver, or a moved endpoint is reached by
-  no timed path (the timer would give it an unbounded slack);
-- a spare in the patch list is no longer free;
+  no timed path (the timer would give it an unbounded slack), checked before
+  and again after a spare hold repair;
+- a spare in the patch list is no longer free, or a tie-high cell in it is
+  missing;
 - any net is unrouted;
 - any slack is negative, a moved endpoint misses the setup margin, or it
   still misses the hold margin after four spare buffers.
@@ -226,9 +277,18 @@ configuration.
 
 ``make eco-tests``, which CI also runs, checks the metal-only mode on small
 hand-written inputs in ``tests/cases/eco``. The comparison must refuse a
-gate type that no spare takes, a copied gate with an input held high and a
-gate whose only fitting spare lies beyond the reach, and must take the good
-twin of each and a cone of two gates. On a small layout that the test
-routes through the flow's stages, the apply script must mend a hold miss
-at the moved endpoint with spare buffers alone and stop on a setup miss.
-The tests and what each was seen to fail on are in run record 17.
+gate type that no spare takes, a copied gate with an input held high on a
+start without a tie-high and in a module without one, an AO32 gate on a
+start without a tie-high, a gate whose only fitting spare lies beyond the
+reach, a gate beside its spare whose old next-state input comes from far
+away, and a gate whose only fitting spare an earlier change took. It must
+take the good twin of each and a cone of two gates. On a small layout that
+the test routes through the flow's stages, the apply script must mend a hold
+miss at the moved endpoint with spare buffers alone, stop after four spare
+buffers where they cannot mend it, stop on a setup miss, stop when the same
+patch list is applied again to the changed layout, wire a cone of three gates
+with every pin once, no net with two drivers and no cell added or moved, and
+wire a held-high input to the module's tie-high cell. The tests and what each
+was seen to fail on are in the run records "Tests of the metal-only ECO, and
+a three-gate cone on the second base" and "Reach, taken spares and tie-high
+cells of the metal-only ECO".

@@ -66,6 +66,8 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 19-release-2.0            rev2_eco1     DRC seed 3                                     0
 20-power-breakdown        shell_tile    power split                                          5,245
 20-power-breakdown        rev2_eco1     power split                                          7,258
+21-eco-findings           ECO tests,    ECO routed   +480.6  0       +36.5             0
+                          three gates
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -124,3 +126,7 @@ The rows of record 20 split the power of release 2.0's tile and hand-off top
 by cell class, threshold and unit, from the sign-off command's power check
 alone on their layouts. They carry no timing figures, and their area is that
 of the layouts in record 19.
+
+The row of record 21 is the cone of three gates that ``make eco-tests``
+makes in metal on its small test layout, from the ECO script's own report.
+That layout is no level of the design and has no area of its own.
