@@ -145,7 +145,7 @@ no timed path``.
 
 A run of ``make eco-tests ECO_TEST_DIR=build/eco_tests_l THREADS=4
 CPUS=8-11`` on an empty build folder, which routes the small layout again,
-ended::
+took 100 s and ended::
 
     eco-tests: 15 comparison tests passed
     eco-tests: pass cone of 3 gates applied and routed, every spare pin wired once, no net with two drivers, no cell added or moved
