@@ -4,3 +4,6 @@
 # limit asks for them, and at the top they added 31,694 buffers in the spine after global routing and overflowed it.
 # The setting is kept in the database, so that later stages keep it.
 set_signoff_parts -noise_cures 0
+
+# Power pricing where a variant asks for it
+source [file join [file dirname [info script]] power_settings.tcl]

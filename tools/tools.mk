@@ -12,9 +12,17 @@ SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl
 # The open flow runs every layout stage in the place-and-route tool
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
-# Bound the skew of the tree, so that port registers stay near the mean arrival
-FLOW_TOOL_VARS += CTS_ARGS='-max_skew 30'
+# Bound the skew of the tree, so that port registers stay near the mean arrival. A variant may add options of its
+# own (CTS_ARGS_VARIANT).
+FLOW_TOOL_VARS += CTS_ARGS='$(strip -max_skew 30 $(CTS_ARGS_$(VARIANT)))'
 
 # Turn off the router's noise repair before global routing, which no sign-off
 # limit asks for and which overflowed the top's spine
 FLOW_TOOL_VARS += PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_settings.tcl
+
+# Power pricing of the layout steps, for the stages that a variant names
+POWER_SETTINGS_TCL = $(CURDIR)/tools/power_settings.tcl
+FLOW_TOOL_VARS += POWER_SETTINGS_TCL=$(POWER_SETTINGS_TCL)
+
+# Clock trees of the third bases: leaves aim at a slower edge, for fewer clock buffers
+CTS_ARGS_rev3 = -load_ratio 0.8
