@@ -25,7 +25,7 @@ PIN := taskset -c $(CPUS)
 
 FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/flow_targets.mk \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(VARIANT_FLOW_VARS)
+	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(VARIANT_FLOW_VARS) $(if $(FLOW_DONT_USE),DONT_USE_CELLS='$(FLOW_DONT_USE)')
 STAGE = flow/common/stage.sh
 
 .PHONY: all blocks synth floorplan place cts route finish gds views picture picture-routed timing check-floorplan clean
@@ -36,7 +36,7 @@ all: route
 SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(SYNTH_MACRO_LIBS)
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 export DESIGN_NAME := $(LEVEL)
-export SYNTH_DIR = $(BUILD)/synth
+export SYNTH_DIR = $(BUILD)/synth$(SYNTH_SUFFIX)
 export SYNTH_THREADS = $(THREADS)
 export SYNTH_LIB_FILES = $(SYNTH_LIBS)
 export SYNTH_DONT_USE
@@ -45,11 +45,21 @@ export SYNTH_SDC = $(FUNC_SDC)
 export SYNTH_BLACKBOXES
 
 # Views of the hardened levels that this one places
+BLOCK_VARIANT ?= base
 blocks:
-	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory views LEVEL=$(block) VARIANT=base &&) true
+	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory views LEVEL=$(block) VARIANT=$(BLOCK_VARIANT) &&) true
 
+# The base synthesizes its level's sources, as does a variant with sources of its own (VARIANT_SOURCES names the
+# target that writes them); any other variant copies the base's synthesis
 ifeq ($(VARIANT),base)
-synth: blocks
+VARIANT_SYNTH = own
+endif
+ifneq ($(VARIANT_SOURCES),)
+VARIANT_SYNTH = own
+endif
+
+ifeq ($(VARIANT_SYNTH),own)
+synth: blocks $(VARIANT_SOURCES)
 	@mkdir -p $(STAMPS)
 	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
 	$(STAGE) synth synth - $(RESULTS)/1_synth.odb $(STAMPS)/synth.variables \
@@ -156,9 +166,10 @@ CHECK_STAGE ?= 3_place
 check-floorplan: place
 ifeq ($(LEVEL),shell_tester)
 	python3 flow/shell_tester/check_floorplan.py --def $(RESULTS)/$(CHECK_STAGE).def \
-		--lef build/flow/shell_tile/results/asap7/shell_tile/base/views/shell_tile.lef \
+		--lef build/flow/shell_tile/results/asap7/shell_tile/$(BLOCK_VARIANT)/views/shell_tile.lef \
 		$(foreach lib,$(SYNTH_MACRO_LIBS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(lib))).lef) \
-		--variables $(STAMPS)/place.variables $(if $(CHECK_SPARES),--spares $(CHECK_SPARES))
+		--variables $(STAMPS)/place.variables $(if $(CHECK_SPARES),--spares $(CHECK_SPARES)) \
+		$(if $(CHECK_TIE_HIGHS),--tie-highs $(CHECK_TIE_HIGHS))
 else
 	python3 scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS) \
 		--stage $(CHECK_STAGE) --variables $(STAMPS)/place.variables
@@ -174,3 +185,4 @@ include flow/handoff.mk
 include flow/signoff.mk
 include flow/eco.mk
 include flow/eco_tests.mk
+include flow/power.mk

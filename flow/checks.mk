@@ -9,6 +9,7 @@ CHECK_RESULTS ?= build/flow/{name}/results/asap7/{name}/base
 CHECK_LEVEL_RESULTS ?= $(RESULTS)
 CHECK_SIGNOFF ?= build/signoff
 CHECK_DESIGN ?= design.json
+CHECK_BLOCK_VARIANT ?= base
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 export CHECK_THREADS
 
@@ -41,12 +42,12 @@ export CHECK_LIBERTY_TT = $(call check_liberty,TT)
 # Sizes of every master: the kit's cells, the memories and the blocks' abstracts
 CHECK_LEFS = $(wildcard $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_*.lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_*.lef) \
 	$(foreach lib,$(SYNTH_MACRO_LIBS),$(CHECK_PLATFORM)/lef/$(basename $(notdir $(lib))).lef) \
-	$(foreach block,$(CHECK_BLOCKS),build/flow/$(block)/results/asap7/$(block)/base/views/$(block).lef)
+	$(foreach block,$(CHECK_BLOCKS),build/flow/$(block)/results/asap7/$(block)/$(CHECK_BLOCK_VARIANT)/views/$(block).lef)
 
 # Stage whose DEF gives the layout figures
 FIGURES_STAGE ?= 6_final
 
-CHECK_BLOCK_NETLISTS = $(foreach block,$(CHECK_BLOCKS),--block build/flow/$(block)/results/asap7/$(block)/base/6_final.v)
+CHECK_BLOCK_NETLISTS = $(foreach block,$(CHECK_BLOCKS),--block build/flow/$(block)/results/asap7/$(block)/$(CHECK_BLOCK_VARIANT)/6_final.v)
 
 .PHONY: checks check-scan check-reset check-flat-timing check-figures check-power
 

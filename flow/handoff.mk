@@ -4,20 +4,32 @@ HANDOFF ?= build/handoff
 HANDOFF_LEVELS := shell_tile shell_tester
 HANDOFF_CORNERS ?= SS FF TT
 
-# Release 2.0: release 1.0's tile and the second base of the top after ECO 1 in metal. HANDOFF_ECO=eco1 hands off
-# release 1.1 (ECO 1 on release 1.0's top), and an empty HANDOFF_ECO release 1.0.
-HANDOFF_ECO ?= rev2_eco1
-HANDOFF_TOP_RESULTS = build/flow/shell_tester/results/asap7/shell_tester/$(or $(HANDOFF_ECO),base)
-HANDOFF_RESULTS ?= build/flow/{name}/results/asap7/{name}/base$(if $(HANDOFF_ECO),;shell_tester=$(HANDOFF_TOP_RESULTS))
-HANDOFF_LEVEL_RESULTS = $(if $(filter shell_tester,$(LEVEL)),$(HANDOFF_TOP_RESULTS),$(subst {name},$(LEVEL),build/flow/{name}/results/asap7/{name}/base))
-HANDOFF_CHECKS = $(if $(and $(HANDOFF_ECO),$(filter shell_tester,$(LEVEL))),build/checks/$(HANDOFF_ECO),$(CHECKS))
+# Release 3.0: the third bases of the tile and of the top. HANDOFF_RELEASE=2.0 hands off release 1.0's tile with
+# the second base of the top after ECO 1 in metal, 1.1 release 1.0's tile and top after ECO 1, and 1.0 both levels
+# as released.
+HANDOFF_RELEASE ?= 3.0
+HANDOFF_TILE_3.0 = rev3
+HANDOFF_TOP_3.0 = rev3
+HANDOFF_TILE_2.0 = base
+HANDOFF_TOP_2.0 = rev2_eco1
+HANDOFF_TILE_1.1 = base
+HANDOFF_TOP_1.1 = eco1
+HANDOFF_TILE_1.0 = base
+HANDOFF_TOP_1.0 = base
+HANDOFF_TILE = $(HANDOFF_TILE_$(HANDOFF_RELEASE))
+HANDOFF_TOP = $(HANDOFF_TOP_$(HANDOFF_RELEASE))
+HANDOFF_VARIANT = $(if $(filter shell_tester,$(LEVEL)),$(HANDOFF_TOP),$(HANDOFF_TILE))
+HANDOFF_RESULTS = build/flow/{name}/results/asap7/{name}/$(HANDOFF_TILE);shell_tester=build/flow/shell_tester/results/asap7/shell_tester/$(HANDOFF_TOP)
+HANDOFF_LEVEL_RESULTS = build/flow/$(LEVEL)/results/asap7/$(LEVEL)/$(HANDOFF_VARIANT)
+HANDOFF_CHECKS = build/checks$(if $(filter-out base,$(HANDOFF_VARIANT)),/$(HANDOFF_VARIANT))
 HANDOFF_FOLDER = $(HANDOFF)/$(LEVEL)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL),.gds .lef _slow.lib _fast.lib _typical.lib)
 
 .PHONY: handoff handoff-level handoff-sdc handoff-pins check-supply-points check-supply-points-eco
 
 # Collect every level as make signoff left it. Nothing is rebuilt here, so a missing view stops the target.
-handoff: check-supply-points $(if $(HANDOFF_ECO),check-supply-points-eco)
+handoff: check-supply-points check-supply-points-eco
+	@test -n "$(HANDOFF_TOP)" || { echo "handoff: no release $(HANDOFF_RELEASE); take 3.0, 2.0, 1.1 or 1.0"; exit 1; }
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
@@ -53,4 +65,4 @@ check-supply-points:
 	python3 scripts/supply_points.py --check
 
 check-supply-points-eco:
-	$(foreach config,eco1 rev2 rev2_eco1,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true
+	$(foreach config,eco1 rev2 rev2_eco1 rev3,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true

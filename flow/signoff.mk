@@ -5,16 +5,25 @@ SIGNOFF_JOBS ?= 8
 # the same unless told otherwise (--record where the ECO has no recorded figures yet)
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
-# The second base and its metal-only ECO take the same unless told otherwise
+# The second base and its metal-only ECO take the same unless told otherwise, as do the third bases
 SIGNOFF_REV2_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_REV3_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Configurations to sign off: all of them, or one release's set from a clean build (3.0: the third bases of the tile
+# and the top, with their own checks)
+SIGNOFF_SET ?= all
+ifeq ($(filter all 3.0,$(SIGNOFF_SET)),)
+$(error SIGNOFF_SET is all or 3.0, not $(SIGNOFF_SET))
+endif
 
 .PHONY: signoff
 
 # Build and judge the tile, then the top that places it, then the ECO on the top's routed database, then the second
-# base of the top and ECO 1 made in metal on it. Every step runs, and the target fails at the end if any of them
-# failed.
+# base of the top and ECO 1 made in metal on it, then the third bases of the tile and the top. Every step runs, and
+# the target fails at the end if any of them failed.
 signoff:
 	@failed=""; \
+	if [ "$(SIGNOFF_SET)" = all ]; then \
 	for level in shell_tile shell_tester; do \
 		$(MAKE) --no-print-directory gds LEVEL=$$level || failed="$$failed $$level:gds"; \
 		$(MAKE) --no-print-directory views LEVEL=$$level || failed="$$failed $$level:views"; \
@@ -30,5 +39,14 @@ signoff:
 	$(MAKE) --no-print-directory eco ECO=eco1 ECO_BASE=rev2 || failed="$$failed rev2_eco1:build"; \
 	signoff run signoff/shell_tester_rev2_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV2_FLAGS) || failed="$$failed rev2_eco1:signoff"; \
 	$(MAKE) --no-print-directory eco-checks ECO=eco1 ECO_BASE=rev2 || failed="$$failed rev2_eco1:checks"; \
+	fi; \
+	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev3 || failed="$$failed shell_tile_rev3:views"; \
+	signoff run signoff/shell_tile_rev3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV3_FLAGS) || failed="$$failed shell_tile_rev3:signoff"; \
+	$(MAKE) --no-print-directory -k checks LEVEL=shell_tile VARIANT=rev3 || failed="$$failed shell_tile_rev3:checks"; \
+	$(MAKE) --no-print-directory views LEVEL=shell_tester VARIANT=rev3 || failed="$$failed shell_tester_rev3:views"; \
+	signoff run signoff/shell_tester_rev3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV3_FLAGS) || failed="$$failed shell_tester_rev3:signoff"; \
+	$(MAKE) --no-print-directory -k checks LEVEL=shell_tester VARIANT=rev3 || failed="$$failed shell_tester_rev3:checks"; \
+	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev3 || failed="$$failed shell_tester_rev3:floorplan"; \
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_BASE=rev3 || failed="$$failed shell_tester_rev3:spare-reach"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level, both bases, both ECOs and every check passed"
+	echo "signoff: every configuration of the set $(SIGNOFF_SET) and every check passed"

@@ -60,7 +60,7 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 19-release-2.0            rev2_eco1     ECO routed   +29.5   0       +5.6              7     7,258
                           attempt 1
 19-release-2.0            rev2_eco1     ECO routed   +28.8   0       +5.6              0     7,258
-                          attempts 2, 3
+                          tries 2, 3
 19-release-2.0            rev2_eco1     sign-off     +38.7   0       +4.6                    7,258
 19-release-2.0            rev2_eco1     DRC seed 2                                     0
 19-release-2.0            rev2_eco1     DRC seed 3                                     0

@@ -1,5 +1,10 @@
 # Clock tree preparation with fixed root gates
 
+# Price power as the earlier stages do, where the variant asks for it
+if {[info exists ::env(POWER_SETTINGS_TCL)] && ![info exists ::env(POWER_TREE_UNPRICED)]} {
+    source $::env(POWER_SETTINGS_TCL)
+}
+
 source $::env(COMMON_DIR)/cts_wires.tcl
 
 # Hold every clock gate that a clock port drives where placement put it,

@@ -1,5 +1,10 @@
 # Shell tester clock tree, before the build
 
+# Price power as the earlier stages do, where the variant asks for it
+if {[info exists ::env(POWER_SETTINGS_TCL)] && ![info exists ::env(POWER_TREE_UNPRICED)]} {
+    source $::env(POWER_SETTINGS_TCL)
+}
+
 source $::env(COMMON_DIR)/cts_wires.tcl
 
 # Take the SRAMs' clock pins off their nets for the build. The tree builder would give them a macro tree of their

@@ -54,3 +54,6 @@ export SKIP_VT_SWAP = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Settings of a variant, after the base's
+-include $(LEVEL_DIR)/$(FLOW_VARIANT).mk

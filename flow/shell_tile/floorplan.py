@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="synthesis folder with figures.json")
     parser.add_argument("--out", required=True, help="make fragment to write")
+    parser.add_argument("--variant", help="layout variant, which takes the base's outline from the same synthesis")
     args = parser.parse_args()
 
     with open(os.path.join(args.synth, "figures.json")) as handle:
