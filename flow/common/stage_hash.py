@@ -30,15 +30,20 @@ def parse_args():
     return parser.parse_args()
 
 
+# The project's route stage runs the flow's global and detailed routing, which its table names apart
+FLOW_STAGES = {"route": {"grt", "route"}}
+
+
 def stage_variables(stage):
     # Take the flow's own table of which stage reads which variable
     path = os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")
     with open(path) as handle:
         table = yaml.safe_load(handle)
+    wanted = FLOW_STAGES.get(stage, {stage})
     names = set()
     for name, entry in table.items():
         stages = entry.get("stages")
-        if not stages or "All stages" in stages or stage in stages:
+        if not stages or "All stages" in stages or wanted & set(stages):
             names.add(name)
     return names
 
