@@ -6,4 +6,5 @@
 set_signoff_parts -noise_cures 0
 
 # Power pricing where a variant asks for it
+set ::power_stage route
 source [file join [file dirname [info script]] power_settings.tcl]

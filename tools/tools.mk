@@ -26,3 +26,7 @@ FLOW_TOOL_VARS += POWER_SETTINGS_TCL=$(POWER_SETTINGS_TCL)
 
 # Clock trees of the third bases: leaves aim at a slower edge, for fewer clock buffers
 CTS_ARGS_rev3 = -load_ratio 0.8
+
+# Timing repair on the routed layout, for the variants that name it after detailed routing
+ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl
+FLOW_TOOL_VARS += ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL)
