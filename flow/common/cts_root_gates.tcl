@@ -1,7 +1,8 @@
 # Clock tree preparation with fixed root gates
 
 # Price power as the earlier stages do, where the variant asks for it
-if {[info exists ::env(POWER_SETTINGS_TCL)] && ![info exists ::env(POWER_TREE_UNPRICED)]} {
+if {[info exists ::env(POWER_SETTINGS_TCL)]} {
+    set ::power_stage tree
     source $::env(POWER_SETTINGS_TCL)
 }
 
