@@ -51,12 +51,25 @@ def read_router(path):
     return counts[-1]
 
 
-def read_overflow(path):
+def has_global_route(path):
+    # Look for a full route ahead of the detailed router's first call
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("detailed_route "):
+                return False
+            if re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%", line):
+                return True
+    return False
+
+
+def read_overflow(path, until=None):
     # Take the overflow that the last global route left: the total of a full route's congestion report, or an
     # incremental route's count of tracks over the adjusted capacity, which it prints only when there are some
     figure = None
     with open(path) as handle:
         for line in handle:
+            if until and line.startswith(until):
+                break
             total = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)", line)
             if total:
                 figure = int(total.group(1))
@@ -95,6 +108,11 @@ def main():
     figures = read_timing(timing)
     figures["router_violations"] = read_router(router)
     figures["overflow_tracks"] = read_overflow(global_route)
+
+    # A level that routes every net again ahead of detailed routing leaves the route that the detailed router starts
+    # from in that log. The repair of the routed layout after it routes only the nets that it changed.
+    if has_global_route(router):
+        figures["overflow_tracks"] = read_overflow(router, until="detailed_route ")
     pending = read_pending(args.pending)
     limits = {"setup_ps": 0.0, "hold_ps": 0.0, "router_violations": 0, "overflow_tracks": 0}
     failed = False

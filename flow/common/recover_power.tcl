@@ -7,6 +7,3 @@ report_worst_slack -max
 global_route -start_incremental
 repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(POWER_RECOVERY_MARGIN) -verbose
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min

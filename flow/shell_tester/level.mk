@@ -26,7 +26,7 @@ endif
 
 # Third base: ECO 1's patched sources synthesized again, laid out for power around the tile's third base, with
 # release 1.0's pins held from its final layout
-ifneq ($(filter rev3%,$(VARIANT)),)
+ifeq ($(VARIANT),rev3)
 REV3_ECO = eco1
 RTL_FILES := $(addprefix build/$(REV3_ECO)/src/,$(RTL_FILES))
 VARIANT_SOURCES = rev3-sources

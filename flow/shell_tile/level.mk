@@ -10,7 +10,7 @@ SYNTH_MACRO_LIBS =
 LEVEL_BLOCKS =
 
 # Third base: the own checks beside the top's third base
-ifneq ($(filter rev3%,$(VARIANT)),)
+ifeq ($(VARIANT),rev3)
 CHECKS = build/checks/rev3
 CHECK_RESULTS = build/flow/{name}/results/asap7/{name}/rev3
 CHECK_SIGNOFF = build/signoff;shell_tile=build/signoff/shell_tile_rev3
