@@ -101,3 +101,21 @@ shell_tile,setup_slack_ns,0.006267
 shell_tile,synth_cells,33552
 shell_tile,timed_endpoints,23394
 shell_tile,wire_length_um,143695
+shell_tile_rev3,bench_cycles,8250
+shell_tile_rev3,bench_lanes,8
+shell_tile_rev3,bench_latency_cycles,34
+shell_tile_rev3,bench_pairs_per_kcycle,1000
+shell_tile_rev3,bench_window_end_ns,5475
+shell_tile_rev3,bench_window_start_ns,4795
+shell_tile_rev3,cell_area_um2,5178.89
+shell_tile_rev3,core_area_um2,7780.79
+shell_tile_rev3,die_area_um2,7972.49
+shell_tile_rev3,excepted_endpoints,0
+shell_tile_rev3,exceptions,1
+shell_tile_rev3,hold_slack_ns,0.007795
+shell_tile_rev3,period_ns,0.68
+shell_tile_rev3,power_mw,21.2034
+shell_tile_rev3,setup_slack_ns,0.011621
+shell_tile_rev3,synth_cells,33552
+shell_tile_rev3,timed_endpoints,23394
+shell_tile_rev3,wire_length_um,141991
