@@ -8,6 +8,11 @@ if {[info exists ::env(POWER_SETTINGS_TCL)]} {
 
 source $::env(COMMON_DIR)/cts_wires.tcl
 
+# Build the tree of the variant's buffer list, where it frees cells that must not clock registers (delay cells)
+if {[info exists ::env(CTS_BUFFERS)]} {
+    set_cts_config -buf_list $::env(CTS_BUFFERS)
+}
+
 # Take the SRAMs' clock pins off their nets for the build. The tree builder would give them a macro tree of their
 # own, which clocks them well before the registers around them and costs hold buffers. Note the registers that
 # share each pin's net, so that the pin can join the tree beside the nearest of them afterwards.

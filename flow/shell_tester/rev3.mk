@@ -8,6 +8,12 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/hold_pins.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/spares.tcl
 export SPARE_TIE_HIGH = 1
 
+# The tree is built of the platform's buffers alone, since the delay cells that hold repair may use were taken as
+# clock buffers too, and two of them broke the slew and capacitance limits on the wires to the SRAMs
+export CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+	BUFx24_ASAP7_75t_L
+
 # Power priced in placement and every repair, which spend the slack beyond their targets on it
 export POWER_WEIGHT = 3
 export POWER_SPEND_SLACK = place tree route
