@@ -137,3 +137,37 @@ and no cell added, removed or moved by the metal-only ECO), in the tie fanout (T
 limit, and the sign-off electrical check passed), or in the spare types against the fixes that the plan claims.
 The review's first pass routed no trial ECO through the band and counted no endpoints beyond a spare's reach. Cases V9
 and V10 were added for them afterwards.
+
+Review of release 2.0
+---------------------
+
+Release 2.0's record, README, open list, configurations and layout picture were read again from the requirements
+alone. No flow was run for the review.
+
+======  ====================================================  ========  ==================================================  ===========================================
+Case    Failing case                                          Severity  Fix                                                 Test or run
+======  ====================================================  ========  ==================================================  ===========================================
+L1      The comparison counts the moved register's own D      medium    A net's distance to a spare is measured over the    The comparison test ``reach after the
+        pin as a pin of the old next-state net, so a net                pins that it has after the change, and a net with   move``, which takes the change under the old
+        whose other pins lie far from the spare passes the              no placed pin left stops the comparison. The reach  rule and is refused under the new one;
+        100 um rule.                                                    share follows the same rule (94.8% of the second    ``make spare-reach`` on both bases (run
+                                                                        base's registers in place of 97.8%).                record "Reach, taken spares and tie-high
+                                                                                                                            cells of the metal-only ECO").
+L2      The metal-only tests took no spare that an earlier    low       Three tests on the small inputs and layout: a       ``make eco-tests``, in CI; each test was
+        change had used, applied no cone of several gates               taken spare, a cone of three gates applied and      seen to fail once with its refusal lifted
+        to a layout and never reached the stop after four               routed, and hold repair that stops after four       (same record).
+        spare buffers.                                                  spare buffers.
+L3      No spare can hold an input at 1.                      medium    See V7.                                             See V7.
+L4      Nothing recorded where release 2.0's 322.74 mW        medium    ``make power-breakdown`` splits a sign-off power    ``make power-breakdown-tests`` (a broken
+        went, and the top's cells were said to draw more                run by class, threshold and unit. The top's own     line, a missing file, column or figure, an
+        than three times the tile's power per cell.                     cells take 62.3 mW (1.14 uW a cell, 2.0 times the   unknown instance, a total off by 1%); the
+                                                                        tile's), the SRAMs 85.0 mW, and the repeaters of    breakdown of release 2.0 (run record
+                                                                        the crossbar, result edge and broadcast buses       "Where release 2.0's power goes") and of
+                                                                        28.2 mW. The third bases' layout changes follow     release 3.0.
+                                                                        from it.
+L5      Five configurations took 3 h 1 min to sign off,       low       ``make signoff SIGNOFF_SET=3.0`` signs off one      The release run of 3.0 (run record
+        and seven would take longer than a session allows.              release's set from a clean build: the third bases   "Release 3.0"); the whole run stays
+                                                                        of the tile and the top with their own checks,      possible with ``SIGNOFF_SET=all``.
+                                                                        with release 1.0's layouts built and not signed
+                                                                        off again.
+======  ====================================================  ========  ==================================================  ===========================================

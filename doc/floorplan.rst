@@ -351,3 +351,25 @@ crossing is not tried, because it cost 126 ps of setup when it stood at the west
 A metal-only change can be routed through the band. A trial change of tile 6's crossbar select took one spare OR2
 of the middle crossbar module, and its new wires cross x = 232 to 292 um in the south band. The router ended with
 no marker, the start stayed frozen and 10 nets were rerouted (run record 18). The trial is not released.
+
+Third bases
+-----------
+
+Release 3.0 lays out both levels a third time for power (layout variant ``rev3``, ``make ... VARIANT=rev3``),
+with release 2.0's function, the same clock and release 1.0's abstracts. The tile's third base starts from release
+1.0's synthesis, so its outline, ports and pin order come out as released. The top's third base synthesizes ECO 1's
+patched copy of the RTL, holds release 1.0's pin shapes as the second base does, places the tile's third base in
+the same sites, and carries the second base's eleven spare modules, each with a tie-high cell (``SPARE_TIE_HIGH``)
+beside its tie-low cells. Both configurations hold ports, pins, pin order and outline to release 1.0's routed DEF
+of their level.
+
+The layout steps of the third bases price power beside area and period, and the top's hold repair may use the
+kit's delay cells. Where a step may spend slack beyond its target on power is set by level, because the tile's
+timing view states its period without the credit for the clock path that launch and capture share. The tile
+spends slack in placement alone, which keeps the view's period at 678.7 ps. The top spends it in every step,
+downsizes cells off the critical paths after global routing, routes every net again ahead of detailed routing and
+repairs the routed layout's timing on extracted parasitics. The attempts behind these settings and their figures
+are in run record 22.
+
+With the reach rule of the third base's comparison, 92.1% of the top's 8,380 registers have a free spare of every
+type within 100 um (``make spare-reach SPARE_REACH_BASE=rev3``). The same rule gives 94.8% on the second base.

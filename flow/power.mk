@@ -12,6 +12,18 @@ POWER_RTL_shell_tester = rtl/top/shell_tester.sv
 POWER_BLOCKS_shell_tile =
 POWER_BLOCKS_shell_tester = shell_tile=$(POWER_RUN_shell_tile)
 
+# Release 3.0's: the third bases' own sign-off runs (POWER_RELEASE=3.0)
+POWER_RELEASE ?= 2.0
+ifeq ($(POWER_RELEASE),3.0)
+POWER_RUN_shell_tile = build/signoff/shell_tile_rev3
+POWER_RUN_shell_tester = build/signoff/shell_tester_rev3
+POWER_RESULTS_shell_tile = build/flow/shell_tile/results/asap7/shell_tile/rev3
+POWER_RESULTS_shell_tester = build/flow/shell_tester/results/asap7/shell_tester/rev3
+POWER_CONFIG_shell_tile = signoff/shell_tile_rev3.toml
+POWER_CONFIG_shell_tester = signoff/shell_tester_rev3.toml
+POWER_OUT ?= build/power/$(LEVEL)_rev3
+endif
+
 POWER_RUN ?= $(POWER_RUN_$(LEVEL))
 POWER_RESULTS ?= $(POWER_RESULTS_$(LEVEL))
 POWER_CONFIG ?= $(POWER_CONFIG_$(LEVEL))
