@@ -83,6 +83,27 @@ shell_tester_rev2_eco1,setup_slack_ns,0.038749
 shell_tester_rev2_eco1,synth_cells,22848
 shell_tester_rev2_eco1,timed_endpoints,56964
 shell_tester_rev2_eco1,wire_length_um,1.40982e+06
+shell_tester_rev3,bench_cycles,8250
+shell_tester_rev3,bench_lanes,8
+shell_tester_rev3,bench_latency_cycles,34
+shell_tester_rev3,bench_pairs_per_kcycle,1000
+shell_tester_rev3,bench_window_end_ns,5475
+shell_tester_rev3,bench_window_start_ns,4795
+shell_tester_rev3,cell_area_um2,6789.66
+shell_tester_rev3,core_area_um2,143844
+shell_tester_rev3,die_area_um2,147209
+shell_tester_rev3,excepted_endpoints,2494
+shell_tester_rev3,exceptions,13
+shell_tester_rev3,hold_slack_ns,0.013446
+shell_tester_rev3,latency_over_beats,26
+shell_tester_rev3,max_delays_ns,5.68
+shell_tester_rev3,pair_rate,1000
+shell_tester_rev3,period_ns,0.68
+shell_tester_rev3,power_mw,312.069
+shell_tester_rev3,setup_slack_ns,0.021783
+shell_tester_rev3,synth_cells,22848
+shell_tester_rev3,timed_endpoints,56964
+shell_tester_rev3,wire_length_um,1.44179e+06
 shell_tile,bench_cycles,8250
 shell_tile,bench_lanes,8
 shell_tile,bench_latency_cycles,34
