@@ -68,6 +68,16 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 20-power-breakdown        rev2_eco1     power split                                          7,258
 21-eco-findings           ECO tests,    ECO routed   +480.6  0       +36.5             0
                           three gates
+22-power-recovery         tile rev3     power run    +14.3   0       +8.2
+                          run 1
+22-power-recovery         top rev3      power run    +27.7   0       +8.8
+                          run 1
+22-power-recovery         top rev3      power run    +11.8   0       +4.0    1,082
+                          run 3c
+22-power-recovery         top rev3      power run    -52.7           +5.6    358
+                          run 3d
+22-power-recovery         tile rev3     sign-off     +11.6   0       +7.8    0         0     5,179
+22-power-recovery         top rev3      sign-off     +21.8   0       +13.4   383       0     6,790
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
