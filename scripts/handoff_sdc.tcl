@@ -40,12 +40,15 @@ if {$::env(HANDOFF_STEP) eq "resolve"} {
         lappend pins $pin
     }
 
-    # The latest arrival comes from the longest path out of the register, the earliest from the shortest
+    # The latest arrival comes from the longest path out of the register, the earliest from the shortest. Take
+    # only paths of the register's own clock group, since a crossing under set_max_delay -ignore_clock_latency
+    # can be the longest and shows no clock edge.
     foreach pin [lsort -unique $pins] {
+        set group [get_full_name [lindex [get_property [get_pins $pin] clocks] 0]]
         puts "handoff: reference $pin"
-        report_checks -path_delay max -from [get_pins $pin] -format full_clock_expanded -digits 6
+        report_checks -path_delay max -from [get_pins $pin] -path_group $group -format full_clock_expanded -digits 6
         puts "handoff: reference $pin"
-        report_checks -path_delay min -from [get_pins $pin] -format full_clock_expanded -digits 6
+        report_checks -path_delay min -from [get_pins $pin] -path_group $group -format full_clock_expanded -digits 6
     }
 
     # Report the worst path into every output, whose capture at the reference pin earns reconvergence credit
