@@ -187,7 +187,9 @@ on the crossbar's bank-to-tile paths (3h). The kept run 3j gave back
 routes chosen without timing.
 
 The goal of 306.0 mW is missed by 6.1 mW. The tile is held by its view's
-period, the top by its setup margin and by the global router. The row ``shell_tester_rev3:goals:power_mw`` stands in
+period. The top is held by the global router: the steps that spend slack on
+power there leave its incremental routes overflowed, and the fresh route
+that mends the overflow costs timing that its repair buys back with power. The row ``shell_tester_rev3:goals:power_mw`` stands in
 ``signoff/pending``.
 
 What was not tried
