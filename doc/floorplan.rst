@@ -371,5 +371,5 @@ downsizes cells off the critical paths after global routing, routes every net ag
 repairs the routed layout's timing on extracted parasitics. The attempts behind these settings and their figures
 are in run record 22.
 
-With the reach rule of the third base's comparison, 92.1% of the top's 8,380 registers have a free spare of every
+With the reach rule of the third base's comparison, 93.4% of the top's 8,380 registers have a free spare of every
 type within 100 um (``make spare-reach SPARE_REACH_BASE=rev3``). The same rule gives 94.8% on the second base.

@@ -71,10 +71,11 @@ all                     8,380      97.8        94.8
 
 The share is of registers with a free spare of every type within reach.
 ``SPARE_REACH_BASE`` still chooses the base. On the third base, once it was
-laid out, ``make spare-reach SPARE_REACH_BASE=rev3`` gave 7,718 of 8,380
-registers (92.1%) with every type within 100 um under the fixed rule. The
-result edge holds most of the rest (60.7% of its 1,224 registers), as on the
-second base (run record 22).
+laid out, ``make spare-reach SPARE_REACH_BASE=rev3`` gave 7,823 of 8,380
+registers (93.4%) with every type within 100 um under the fixed rule, in the
+release run of record 23. The result edge holds most of the rest (67.9% of
+its 1,224 registers), as on the second base. An earlier layout of the third
+base in the working tree had given 92.1%.
 
 Taken spares
 ------------
