@@ -9,19 +9,39 @@ budgets, control ring and scan chains. The ports and their behaviour are
 specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
-Release    2.0
-Commit     677d970
-Layout     release 1.0's tile, and the second base of the top
-           after ECO 1 made in metal, both built by ``make
-           signoff`` from a clean checkout of that commit
+Release    3.0
+Commit     2ce23c0
+Layout     the third bases of the tile and the top, both built by
+           ``make signoff SIGNOFF_SET=3.0`` from a clean checkout
+           of that commit
 =========  =======================================================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
 levels, and ``rtl/`` is release 1.0's. Changes to the released design are
 made as ECOs on a routed top (``doc/eco.rst``).
 
-Changes in release 2.0
+Changes in release 3.0
 ----------------------
+
+Release 3.0 has release 2.0's function, ECO 1 included, and draws less
+power at the same clock. Both levels are laid out a third time (the third
+bases, ``doc/floorplan.rst``), with power priced in placement and repair.
+The top is synthesized again from ECO 1's patched sources. The macro's
+outline, ports, pin shapes and pin order are release 1.0's, and so are the
+tile's, so your floorplan, pin access and power feed need no change. Take
+again every view of both levels: GDS, LEF, Liberty, netlist, parasitics,
+constraints and power table. The tile's timing views state a minimum period
+of 678.7 ps at SS, against release 1.0's 660.1 ps, so the macro still meets
+680 ps with 1.3 ps to spare there. The top keeps the second base's eleven
+spare modules, each now with a tie-high cell, so that a metal-only change
+can also hold an input at 1 (``doc/eco.rst``).
+
+Release 2.0 (commit 677d970) stays buildable. ``make signoff`` still builds
+and signs off its configurations, and ``make handoff HANDOFF_RELEASE=2.0``
+hands it off.
+
+Changes in release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
 
 Release 2.0 has the function of release 1.1: after a ring reset the default
 level is 2. Its top is a second layout (the second base) of release 1.0's
@@ -45,8 +65,8 @@ layout of the tile, with new views, and the top's GDS merge and sign-off run
 again.
 
 Release 1.1 (commit 7b289e7) stays buildable. ``make signoff`` still builds
-and signs off its ECO'd top, and ``make handoff HANDOFF_ECO=eco1`` hands it
-off. The clock insertion, port-register spread and static drop below were
+and signs off its ECO'd top, and ``make handoff HANDOFF_RELEASE=1.1`` hands
+it off. The clock insertion, port-register spread and static drop below were
 measured on release 1.0's layout. Release 2.0's figures are in the README's
 table.
 
@@ -77,10 +97,10 @@ own checks gave the same figures for the ECO'd top.
 What you receive
 ----------------
 
-``make handoff`` runs after ``make signoff`` has built both levels, both
-bases of the top and their ECOs. It rebuilds nothing, and takes the top's
-files from the second base after ECO 1 (``HANDOFF_ECO=eco1`` gives release
-1.1's, and ``HANDOFF_ECO=`` release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
+``make handoff`` runs after ``make signoff`` has built the release's
+levels. It rebuilds nothing, and takes both levels' files from their third
+bases (``HANDOFF_RELEASE=2.0`` gives release 2.0's, ``1.1`` release 1.1's
+and ``1.0`` release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
 writes the constraints and the pin order, and stops if any view is missing.
 The tile's views are there so that you can time the macro flat or look
 inside it. You need only the top's to place it.

@@ -78,6 +78,8 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
                           run 3d
 22-power-recovery         tile rev3     sign-off     +11.6   0       +7.8    0         0     5,179
 22-power-recovery         top rev3      sign-off     +21.8   0       +13.4   383       0     6,790
+23-release-3.0            tile rev3     sign-off     +11.6   0       +7.8    0         0     5,179
+23-release-3.0            top rev3      sign-off     +21.8   0       +13.4   383       0     6,790
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without

@@ -11,16 +11,182 @@ once and placed eight times, and the top `shell_tester`, which holds the
 eleven SRAM macros, the scheduler, the rotation crossbar, the result edge
 and the control ring.
 
+Release 3.0 has the function of release 2.0, ECO 1 included, on third
+layouts of both levels that draw less power at the same clock, with release
+1.0's outline, pins and pin order at both levels. The top keeps the second
+base's spare modules, each now with a tie-high cell as well.
+
+![Routed top level of release 3.0, drawn by make picture-routed LEVEL=shell_tester VARIANT=rev3 in the release run of 2ce23c0, without its supply straps](doc/images/shell_tester_rev3_routed.png)
+
+## Release 3.0: targets and results
+
+Release 3.0 is commit 2ce23c0. Both levels are third bases
+(`VARIANT=rev3`, `doc/floorplan.rst`, section Third bases): the tile laid
+out again from release 1.0's synthesis, and the top synthesized from ECO 1's
+patched copy of the RTL and laid out around the new tile, with power priced
+in placement and repair at both levels (run record 22). `make signoff
+SIGNOFF_SET=3.0 SIGNOFF_FLAGS=--release`, run once from a clean checkout of
+that commit with an empty build folder, gave SIGNOFF PASS under the release
+bars for `shell_tile_rev3` (28 checks) and SIGNOFF OPEN for
+`shell_tester_rev3` on one row, its power goal, with every other check
+passed (30 checks). The top's run takes the same checks without the
+release flag, because a release run allows nothing open. Every frozen check
+and every own check passed, and `make handoff` built release 3.0's hand-off
+in the same checkout (`runs/23-release-3.0.rst`).
+
+**The power goal is not met.** The whole macro draws 312.07 mW at full
+load against the goal of 306.0 mW: 3.3% below release 2.0's 322.74 mW in
+place of the 5.2% asked for. Three attempts are recorded (run record 22).
+The tile is held by its timing view's minimum period, which reaches 678.7 ps
+of the 680 ps allowed once power is priced beside area. At the top, the
+repairs that spent slack on power changed so many cells that the global
+router's incremental routes overflowed; routing every net again ahead of
+detailed routing mends the overflow, and the timing repair after it gave
+3.4 mW of the saving back. The row
+`shell_tester_rev3:goals:power_mw` stands in `signoff/pending`.
+
+The figures below come from the release run of 2ce23c0 (excerpts in
+`runs/signoff/`) and are those of the top unless a level is named.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Full-load power at TT, routed, workload window | at most 306.0 mW, 5.2% below release 2.0's 322.74 (this release's goal) | 312.07 mW, 3.3% below (open); the tile's own 21.203 mW (release 2.0: 21.936) | sign-off power, goal |
+| Core clock at SS, 0.63 V, 100 C | 680 ps | setup: tile +11.6 ps, top +21.8 ps; the tile view's minimum period at the top +1.3 ps (678.7 ps) | sign-off slack, each level |
+| Hold, SS and FF | met | tile +7.8 ps, top +13.4 ps (both at FF) | sign-off slack, each level |
+| Flat timing of the hierarchy, SS and FF, both modes | met | setup +19.5 ps (func, SS), hold +8.9 ps (FF) | `make checks LEVEL=shell_tester VARIANT=rev3`, flat timing |
+| Port registers' clock spread | 34 ps from the mean | tile 8.9 ps, top 22.1 ps (sign-off, worst corner); the own check 22.0 ps | sign-off clocks, own figures |
+| Throughput at L = 8 | 1000 pairs a kilocycle | 1000 | sign-off goals, bench `workload` |
+| Latency, acceptance to last interval | at most 32 + 64/L = 40 | 34 cycles, every pair | bench, every run |
+| Static IR drop, tile share | 1% | VDD 0.36%, VSS 0.32% | tile sign-off |
+| Static IR drop, top share | 2% | VDD 1.41%, VSS 1.38% | top sign-off |
+| SLVT share of cells | at most 32% | tile 17.49%, whole design 15.87% | own figures |
+| Idle power over full load | at most 15% | 5.47% | own power ratios, TT, routed |
+| Partial-load power over full load | at most 40% | 35.37% | own power ratios, TT, routed |
+| Flops behind clock gates | at least 90% | 97.95% of 44,972 | own figures |
+| Tile utilization | 68% | 66.99% | `make check-figures` |
+| Channels between tiles | at most 12 um | 11.6 um | own figures |
+| Outline, pins, pin order | release 1.0's at both levels | unchanged, every pin shape the same (4 of 4 items at each level) | sign-off frozen, goals, `make check-floorplan` |
+| Layers | tile M1-M5; top signals to M7, supply M8-M9 | as required | sign-off routing |
+| DRC and LVS | clean | 0 judged markers at both levels; 0 opens and shorts | sign-off drc, lvs |
+| Placed cells | about 318,000 | 363,849 (8 x 38,825 and 53,249 in the top) and 187 spare and tie cells | own figures |
+| Spare cells | usual fixes of the top metal-only | 143 gates, 33 tie-low and 11 tie-high cells in 11 modules; 93.4% of the top's registers reach every type within 100 um by the fixed reach rule | `make check-floorplan VARIANT=rev3`, `make spare-reach SPARE_REACH_BASE=rev3` |
+| Global route ahead of detailed routing | no overflow, and no worse than release 2.0's 541 | 383 tracks over the adjusted capacity, none over the raw capacity (open) | `scripts/check_flow_results.py` in CI |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.4% | sign-off coverage |
+| Mutants | 85% of all, 70% in control | tile 27 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | sign-off mutants |
+
+Power by group, in mW at TT over the workload window, from the sign-off
+runs of release 2.0 (record 20) and of the third bases' whole sign-off runs
+(record 22, the same layouts and power figures as the release run), split by
+`make power-breakdown`:
+
+| Group | Release 2.0 | Release 3.0 |
+|---|---|---|
+| Tiles, eight at their own run's power | 175.49 | 169.63 |
+| of which registers | 62.11 | 56.45 |
+| of which clock buffers and gates | 21.28 | 21.03 |
+| of which hold buffers | 2.70 | 2.90 |
+| of which other buffers and repeaters | 23.57 | 25.30 |
+| of which logic | 65.83 | 63.94 |
+| Top's own cells | 62.30 | 58.08 |
+| of which registers | 16.43 | 17.28 |
+| of which clock buffers and gates | 8.60 | 7.76 |
+| of which hold buffers | 4.66 | 1.77 |
+| of which other buffers and repeaters | 29.46 | 29.07 |
+| of which logic | 3.16 | 2.19 |
+| SRAMs, their model's power | 46.45 | 45.87 |
+| SRAMs, 3.5 mW each as configured | 38.50 | 38.50 |
+| Whole macro | 322.74 | 312.07 |
+
+The tile's upsized flops came down (390 SDFHx4 a tile to 67), and the
+top's hold repair took delay cells in place of chains of buffers (11,943
+hold cells in place of 14,604). The top's long buses still take most of
+its own power: 25.3 mW in the rotation crossbar and 11.3 mW in the result
+edge, most of it the switching of their wires.
+
+
+### Open and unchecked
+
+- The power goal of 306.0 mW is missed: 312.07 mW, 3.3% below release
+  2.0's 322.74 mW in place of 5.2% (`signoff/pending`, run record 22). The
+  tile's timing view states a minimum period of 678.7 ps, 1.3 ps inside
+  680 ps; pricing power higher or spending slack on it after the clock tree
+  took it over 680 ps. Synthesis with a power weight was estimated at 8.8%
+  less power for 4% more area and was not laid out, because the tile would
+  pass its 68% utilization in its held outline. A saving that needs an RTL
+  change, such as finer clock gates on the top's crossbar registers, is left
+  for a later job.
+- Global routing of the top's third base ends with 383 tracks over the
+  adjusted capacity ahead of detailed routing, every edge within its raw
+  capacity, against the second base's 541 and release 1.0's 521; detailed
+  routing ends with no violation. All three figures stand in
+  `signoff/pending`. The third base reaches 383 by routing every net again
+  from the start ahead of detailed routing, because the incremental routes
+  behind the repairs ended with 811 to 1,212 tracks. The repair of the
+  routed layout then routes the nets that it changes again, and its own
+  incremental global route reported 578 tracks over the adjusted capacity.
+- The tile's third base keeps 1.3 ps between its view's period and the
+  clock, against 19.9 ps for release 1.0's tile. Flat timing of the
+  hierarchy passes (see the table), and it is the check to run again after
+  any change of either level.
+- ECO 1 in metal on the second base keeps every cell and fill cell, but not
+  every untouched wire: the router moves the two other tie nets of the
+  spare's module beside the 8 touched nets (10 against the bound of 12,
+  record 19). On the third bases no ECO has been made.
+- The metal-only ECO's tests do not cover the retry after a pin without
+  access (DRT-1231) or a repair with two spare inverters, and a constant-0
+  input is still refused (record 21). Distances are measured between cell
+  origins, so a pin on a tile's edge counts from the tile's origin.
+- The spare set takes no new register (there are no spare flops) and no
+  gate farther than 100 um from its nets. By the fixed reach rule, 93.4% of
+  the third base's 8,380 registers have a free spare of every type within
+  that reach, and the result edge holds most of the rest (`make spare-reach
+  SPARE_REACH_BASE=rev3`). A change inside the
+  tile cannot be metal-only, because the tile has no spares
+  (`doc/integration.rst`).
+- The DRC deck runs on a sample of windows: 36 of the tile's 81 and 308 of
+  the top's 1,536 in each draw. No further draw was made on the third
+  bases; the command does not name the windows it draws, so how much of the
+  die the draws of records 11 and 19 cover together is not known.
+- The kit has no LVS deck: sign-off traces metal and vias to the cells'
+  pins and extracts no device, and traces the tile only to its pins at the
+  top.
+- The tile's equivalence check is no full proof: 627 of 13,875 compare
+  points rest on 20,000 random cycles.
+- One set of RC rules serves the slow and the fast corner.
+- The static drop passes with bump rows 27 um apart (see
+  `doc/integration.rst`); with 54 um rows it read 1.97% against 2% on
+  release 1.0's top.
+- The placed cell count is 14% over the planned 318,000, because the tile
+  came out larger than the plan's estimate (runs/01).
+- Sign-off runs the testbench at L = 8. `make bench-lanes`, which CI runs,
+  runs all eleven of its tests on the RTL at L = 8, 4 and 2, with the
+  testbench's clock-gate checks; no layout was made at L = 4 and 2. L = 2
+  takes 31.5% of the synthesized cells off, against the specification's
+  about 40% (`doc/specification.rst`, Sizing).
+- Mutants that survive, and the testbench's known misses, are listed with
+  their reasons in `doc/verification.rst`. The clock-gate checks read
+  enables inside the design, which the sign-off bench may not, so they run
+  in `make bench-lanes` only and sign-off's mutant count is unchanged. One
+  branch of the top is not covered (`rtl/top/control_ring.sv`, line 62, its
+  else).
+- Metastability of the synchronizers is not simulated.
+- The whole `make signoff` of all seven configurations was not run for
+  release 3.0. Release 2.0's five were signed off by record 19's run; by
+  the run times of records 19 and 23 the whole run would take about
+  4 hours on this machine. `SIGNOFF_SET=3.0` signs off release 3.0's
+  set alone.
+- CI passed on a clean checkout of b4857e8 in 51 minutes, on four cores while a release run loaded the machine, over its 30-minute aim. The later commits change the hand-off script, the open list's reasons and documents, which CI does not run.
+- A whole `make signoff` and `make handoff` of release 2.0 grew the build
+  folder to 31.4 GB (record 19). Keep at least 40 GB free, keep layout
+  studies inside the build folder, and remove them once they are recorded.
+
+### Release 2.0
+
 Release 2.0 has the function of release 1.1 (after a ring reset, the default
 subdivision level is 2 in place of 3) on a second layout of the top, which
 carries spare gates, so that the next change of the top's logic can be made
-in metal alone. ECO 1 is made on it as a metal-only ECO.
-
-![Routed top level of release 2.0, drawn by make eco-picture in the release run of 677d970, without its supply straps](doc/images/shell_tester_rev2_eco1_routed.png)
-
-## Release 2.0: targets and results
-
-Release 2.0 is commit 677d970. It keeps release 1.0's RTL, synthesis
+in metal alone. ECO 1 is made on it as a metal-only ECO. Release 2.0 is
+commit 677d970. It keeps release 1.0's RTL, synthesis
 and tile, and its top's outline, ports, pin shapes and pin order. Its top is
 the second base (`VARIANT=rev2`, `doc/floorplan.rst`, section Second base):
 release 1.0's netlist laid out again with 143 spare gates in eleven modules
@@ -66,95 +232,26 @@ named.
 | ECO 1 in metal: start kept | ports, pins, pin order, outline, placement, base layers, clock tree | unchanged (7 of 7 items) | sign-off frozen |
 | ECO 1 in metal: size | cells added 0, removed 0, moved 0, nets rerouted at most 12 | 0, 0, 0, 10 nets (8 touched and two tie nets of the spare's module) | sign-off goals, frozen |
 
-### Open and unchecked
-
-- Global routing of the second base ends with 541 tracks over the
-  adjusted capacity, every edge within its raw capacity; detailed routing
-  ends with no violation. The plan asks for none before detailed routing.
-  Seven floorplan changes and three supply grids with shorter stacks left
-  more (records 13 and 15): the crossbar's 1,024 bank bits cross the header
-  pair's column on M6, and the router ends its rounds on raw capacity. The
-  figure stays in `signoff/pending`, as does release 1.0's 521.
-- ECO 1 in metal keeps every cell and fill cell, but not every untouched
-  wire: the router moves the two other tie nets of the spare's module beside
-  the 8 touched nets (10 against the bound of 12). The script does not hold
-  untouched wires, because with every neighbour held the router left 7
-  markers at the spare's pins (record 19). On a three-gate trial the same
-  script rerouted one untouched tie net, and a trial through the spine band
-  needed eight router passes (records 17 to 19).
-- The comparison's reach rule counts the moved register's own D pin as a pin
-  of the old next-state net, so a net whose remaining pins lie far from the
-  spare can pass it (record 18). The ECO tests do not apply a cone of several
-  gates to a layout, nor cover the stop after four spare buffers, a spare
-  that is no longer free or the retry after a pin without access (record 17).
-- The second base closes with less margin than release 1.0 in two places:
-  sign-off hold +4.6 ps at FF (release 1.0 +8.7 ps), and the flow's setup
-  +28.8 ps, on a pair-scheduler path whose capture clock comes 56 ps early
-  and which holds five hold buffers (record 13). Small changes of the fixed
-  spares moved the layout's figures by tens of ps.
-- The spare set takes no new register (there are no spare flops), no input
-  held high (no tie-high cells), and no gate farther than 100 um from its
-  nets. Measured from the registers' places, 97.8% of the top's 8,380
-  registers have a free spare of every type within that reach, and column
-  3's spine copy and the result edge hold most of the rest (`make
-  spare-reach`, record 18). A trial change through the spine band was made
-  in metal with one spare (record 18) and is not released. A change inside
-  the tile cannot be metal-only, because the tile has no spares
-  (`doc/integration.rst`).
-- The DRC deck runs on a sample of windows: 36 of the tile's 81 and 308 of
-  the top's 1,536 in each draw. Two further draws on the tile and release
-  1.1's top (record 11), and two on release 2.0's hand-off top (record 19),
-  found no judged marker; the command does not name the windows it draws, so
-  how much of the die the draws cover together is not known.
-- The kit has no LVS deck: sign-off traces metal and vias to the cells'
-  pins and extracts no device, and traces the tile only to its pins at the
-  top.
-- The tile's equivalence check is no full proof: 627 of 13,875 compare
-  points rest on 20,000 random cycles.
-- One set of RC rules serves the slow and the fast corner.
-- The static drop passes with bump rows 27 um apart (see
-  `doc/integration.rst`); with 54 um rows it read 1.97% against 2%.
-- The placed cell count is 14% over the planned 318,000, because the tile
-  came out larger than the plan's estimate (runs/01).
-- Sign-off runs the testbench at L = 8. `make bench-lanes`, which CI runs,
-  runs all eleven of its tests on the RTL at L = 8, 4 and 2, with the
-  testbench's clock-gate checks; no layout was made at L = 4 and 2. L = 2
-  takes 31.5% of the synthesized cells off, against the specification's
-  about 40% (`doc/specification.rst`, Sizing).
-- Mutants that survive, and the testbench's known misses, are listed with
-  their reasons in `doc/verification.rst`. The clock-gate checks read
-  enables inside the design, which the sign-off bench may not, so they run
-  in `make bench-lanes` only and sign-off's mutant count is unchanged. One
-  branch of the top is not covered (`rtl/top/control_ring.sv`, line 62, its
-  else).
-- Metastability of the synchronizers is not simulated.
-- CI took 32 minutes on a clean checkout of 677d970 with four cores while
-  the release run held the rest, over its 30-minute aim, and 18 minutes on a
-  clean checkout of 47fb70a with eight cores on an idle machine.
-- A whole `make signoff` and `make handoff` grew the build folder to 31.4 GB
-  (31.0 GB at the last of the minute samples during the run, which took
-  3 hours 1 minute on 8 pinned cores and 12 sign-off jobs). Keep at least
-  40 GB free for it, keep layout studies inside the build folder, and remove
-  them once they are recorded.
-
 ### Releases 1.0 and 1.1
 
 Release 1.1 is commit 7b289e7 (record `runs/12-release-1.1.rst`): release
 1.0's tile and top with ECO 1 made as an all-layer ECO. Release 1.0 is
 commit 5bceb41 (record `runs/10-release-signoff.rst`). `make signoff` still
 rebuilds and signs off release 1.0's tile and top and release 1.1's ECO'd
-top, with the figures recorded for them, and `make handoff HANDOFF_ECO=eco1`
-hands off release 1.1 (`HANDOFF_ECO=` release 1.0).
+top, with the figures recorded for them, and `make handoff HANDOFF_RELEASE=1.1`
+hands off release 1.1 (`HANDOFF_RELEASE=1.0` release 1.0).
 
 ### RTL freeze and ECOs
 
 The RTL was frozen at commit b1d8831, and `rtl/` is release 1.0's and
 locked. A change to the released design is an ECO: patches in `eco/NAME`
 that `make eco` applies to a copy, a script on a routed top's database
-(release 1.0's, all-layer, or the second base's, metal-only), and a sign-off
+(release 1.0's, all-layer, or a base with spares, metal-only), and a sign-off
 configuration of its own with a `[frozen]` table (`doc/eco.rst`). A change
 inside the tile cannot be made in metal alone, because the tile has no
-spares (`doc/integration.rst`).
+spares (`doc/integration.rst`). Release 3.0 changes no RTL: its top is
+synthesized from ECO 1's patched copy (`make eco-sources ECO=eco1`) and
+proven equal to it.
 
 ## Building and testing
 
@@ -167,11 +264,13 @@ bench, coverage and mutant checks at both levels, the testbench with its
 clock-gate checks at L = 8, 4 and 2, ECO 1's patched testbench (the sign-off
 command's lock, design and bench checks of its configuration, and every L),
 the lock, design and bench checks of the second base's and its ECO's
-configurations, the layout flow at full size through detailed routing at
-both levels and for the second base, the early sign-off checks on each
-placed design, the floorplan checks (on the second base with its spares
-placed and tied), the equivalence of each level's last netlist, and the
-second base's, with the RTL, and the metal-only ECO's tests on small inputs. Other targets:
+configurations and the lock and design checks of the third bases', the
+layout flow at full size through detailed routing at both levels, for the
+second base and for both third bases, the early sign-off checks on each
+placed design, the floorplan checks (on the second and third bases with
+their spares and ties placed), the equivalence of each level's last netlist
+with the RTL (the top's third base with ECO 1's patched copy), and the
+metal-only ECO's tests on small inputs and a small layout. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -189,9 +288,12 @@ second base's, with the RTL, and the metal-only ECO's tests on small inputs. Oth
 | `make eco-tests` | the metal-only ECO's refusals and its apply script's hold and setup handling, on small hand-written inputs and a small layout routed in seconds (`runs/17-eco-mode-tests.rst`) |
 | `make eco-checks` | the own checks on the ECO'd top, with release 1.0's tile (`ECO_BASE=rev2` for the metal-only ECO) |
 | `make eco-picture LEVEL=shell_tester` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's); it stops without the level, whose views it reads |
-| `make handoff` | after `make signoff`: release 2.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile and the ECO'd second base, in `build/handoff` (`HANDOFF_ECO=eco1` for release 1.1, `HANDOFF_ECO=` for release 1.0) |
+| `make handoff` | after `make signoff`: release 3.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile's and the top's third bases, in `build/handoff` (`HANDOFF_RELEASE=2.0`, `1.1` or `1.0` for the earlier releases) |
 | `make picture-routed LEVEL=...` | a picture of the routed layout (the README's, for the top) |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, each with its own sign-off and checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
+| `make gds LEVEL=... VARIANT=rev3` | the third base of the tile (from release 1.0's synthesis) or of the top (from ECO 1's patched copy, around the tile's third base, with release 1.0's pins held and spares with tie-high cells placed) |
+| `make power-breakdown LEVEL=...` | power of one sign-off run by class, threshold and unit, in `build/power/LEVEL` (`POWER_RELEASE=3.0` for the third bases' runs; `make power-breakdown-tests` shows it stop on bad inputs) |
+| `make signoff SIGNOFF_SET=3.0` | release 3.0's set from a clean build: release 1.0's layouts, which the third bases hold to, then the third bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV3_FLAGS`; the top takes them without `--release`, `SIGNOFF_REV3_TOP_FLAGS`) |
+| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, and the third bases, each with its own sign-off and checks (`SIGNOFF_SET=all`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
 
 A stage is redone only when the content of its inputs changes, and each
 stage leaves its database, so a run restarts from the stage that changed.
@@ -215,9 +317,9 @@ the standard library only.
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/cases/` | golden vectors written by the model |
-| `flow/` | layout settings and hooks by level (the second base's in `flow/shell_tester/rev2.mk`, `hold_pins.tcl`, `spares.tcl`), constraints by level and mode, the ECO scripts (`flow/eco/`) |
+| `flow/` | layout settings and hooks by level (the second base's in `flow/shell_tester/rev2.mk`, `hold_pins.tcl`, `spares.tcl`, the third bases' in `flow/shell_tile/rev3.mk` and `flow/shell_tester/rev3.mk`), constraints by level and mode, the ECO scripts (`flow/eco/`) |
 | `eco/` | the patches of each ECO on the released design |
 | `designs/` | design descriptions of the tile and of each ECO's patched copy |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (the ECOs' and the second base's among them), locked limits and the open list (`pending`) |
+| `signoff/` | sign-off configurations (the ECOs', the second base's and the third bases' among them), locked limits and the open list (`pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
