@@ -175,7 +175,7 @@ edge, most of it the switching of their wires.
   the run times of records 19 and 23 the whole run would take about
   4 hours on this machine. `SIGNOFF_SET=3.0` signs off release 3.0's
   set alone.
-- CI passed on a clean checkout of b4857e8 in 51 minutes, on four cores while a release run loaded the machine, over its 30-minute aim. The later commits change the hand-off script, the open list's reasons and documents, which CI does not run.
+- CI passed on a clean checkout of b4857e8 in 51 minutes, on four cores while a release run loaded the machine, and on a clean checkout of f04e083 in 33 minutes on eight idle cores, both over its 30-minute aim.
 - A whole `make signoff` and `make handoff` of release 2.0 grew the build
   folder to 31.4 GB (record 19). Keep at least 40 GB free, keep layout
   studies inside the build folder, and remove them once they are recorded.
