@@ -8,3 +8,9 @@ set_signoff_parts -noise_cures 0
 # Power pricing where a variant asks for it
 set ::power_stage route
 source [file join [file dirname [info script]] power_settings.tcl]
+
+# Repair settings of a speed grade, where the level names them
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+    set ::grade_stage route
+    source $::env(REPAIR_SETTINGS_TCL)
+}
