@@ -6,6 +6,8 @@ CPUS ?= 0-5
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/grade.mk
+include flow/grade.mk
 include flow/$(LEVEL)/level.mk
 
 # A variant is a second layout of a level from the same synthesis, with settings of its own (flow/LEVEL/VARIANT.mk)
@@ -32,7 +34,8 @@ STAGE = flow/common/stage.sh
 
 all: route
 
-# Synthesis
+# Synthesis. A level's settings may name further variables and files that its synthesis reads
+# (SYNTH_EXTRA_VARIABLES, SYNTH_EXTRA_FILES).
 SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(SYNTH_MACRO_LIBS)
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 export DESIGN_NAME := $(LEVEL)
@@ -61,9 +64,9 @@ endif
 ifeq ($(VARIANT_SYNTH),own)
 synth: blocks $(VARIANT_SOURCES)
 	@mkdir -p $(STAMPS)
-	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
+	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES $(SYNTH_EXTRA_VARIABLES),'$V=$($V)') > $(STAMPS)/synth.variables
 	$(STAGE) synth synth - $(RESULTS)/1_synth.odb $(STAMPS)/synth.variables \
-		$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- $(MAKE) --no-print-directory do-synth
+		$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA_FILES) -- $(MAKE) --no-print-directory do-synth
 
 do-synth:
 	@mkdir -p $(RESULTS) $(SYNTH_DIR)
@@ -79,13 +82,15 @@ VARIANT_NEEDS ?= synth
 synth:
 	$(MAKE) --no-print-directory $(VARIANT_NEEDS) VARIANT=base
 	@mkdir -p $(STAMPS)
-	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(STAMPS)/synth.variables
+	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_RTL_FILES SYNTH_SDC SYNTH_BLACKBOXES $(SYNTH_EXTRA_VARIABLES),'$V=$($V)') > $(STAMPS)/synth.variables
 	$(STAGE) synth synth - $(RESULTS)/1_synth.odb $(STAMPS)/synth.variables \
-		$(BASE_RESULTS)/1_synth.odb $(BASE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory do-variant-synth
+		$(BASE_RESULTS)/1_synth.odb $(BASE_RESULTS)/1_2_yosys.v $(SYNTH_EXTRA_FILES) -- $(MAKE) --no-print-directory do-variant-synth
 
+# The flow's constraints are written anew, since a speed grade reads its own functional SDC
 do-variant-synth:
 	@mkdir -p $(RESULTS)
-	cp $(addprefix $(BASE_RESULTS)/,1_synth.odb 1_synth.sdc 1_2_yosys.v 1_2_yosys.sdc) $(RESULTS)/
+	cp $(addprefix $(BASE_RESULTS)/,1_synth.odb 1_synth.sdc 1_2_yosys.v) $(RESULTS)/
+	printf 'set scan_en_free 1\nsource %s\n' $(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
 endif
 
 # Layout stages, each skipped while the hash of its inputs is unchanged. A stage's own settings are written before

@@ -8,6 +8,11 @@ if {[info exists ::env(POWER_SETTINGS_TCL)]} {
 
 source $::env(COMMON_DIR)/cts_wires.tcl
 
+# Build the tree of the variant's buffer list, where it names one
+if {[info exists ::env(CTS_BUFFERS)]} {
+    set_cts_config -buf_list $::env(CTS_BUFFERS)
+}
+
 # Hold every clock gate that a clock port drives where placement put it,
 # next to the port. The tree builder otherwise moves such a gate toward its
 # registers and drives it through a trunk of its own, which added about

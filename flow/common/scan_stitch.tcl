@@ -30,6 +30,32 @@ proc scan_clock_port {iterm} {
     return ""
 }
 
+# Count the clock gates between a clock pin and its port
+proc scan_gate_depth {iterm} {
+    set depth 0
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                incr depth
+            }
+            foreach pin {CLK A} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL"} {
+                    set next [$input getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return $depth
+}
+
 # Find the net that a port's logic sees, past a port buffer
 proc scan_port_net {block name} {
     set net [[$block findBTerm $name] getNet]
@@ -150,6 +176,40 @@ dict for {clock bits} $chains {
             lappend keyed [list $band $along $inst]
         }
         set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+        # With SCAN_STITCH_GROUPS = 1, keep the flops of each clock net together: the groups follow each other in
+        # the order in which the path above first meets them, and each group keeps that order inside. A chain then
+        # crosses between branches of the clock tree once a group, not at every other flop, and its shift paths
+        # need fewer hold buffers.
+        # With SCAN_STITCH_HEAD = gated, the chain starts with the first group behind the most clock gates: the
+        # branch of the tree without gates is padded with buffers to meet the gated ones at the slow corner, and
+        # comes later than they do at the fast one, so that a chain that starts on it needs more hold delay on the
+        # path from the scan input than that path's port budget leaves room for. Otherwise it starts with the group
+        # behind the fewest gates.
+        if {[info exists ::env(SCAN_STITCH_GROUPS)] && $::env(SCAN_STITCH_GROUPS) == 1} {
+            set groups [dict create]
+            foreach inst $ordered {
+                dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+            set deepest [expr {[info exists ::env(SCAN_STITCH_HEAD)] && $::env(SCAN_STITCH_HEAD) eq "gated"}]
+            set first ""
+            set first_depth [expr {$deepest ? -1 : 1000}]
+            dict for {name members} $groups {
+                set depth [scan_gate_depth [[lindex $members 0] findITerm CLK]]
+                if {$deepest ? $depth > $first_depth : $depth < $first_depth} {
+                    set first $name
+                    set first_depth $depth
+                }
+            }
+            set ordered [dict get $groups $first]
+            dict for {name members} $groups {
+                if {$name ne $first} {
+                    lappend ordered {*}$members
+                }
+            }
+            puts "scan stitch: chain $bit keeps [dict size $groups] clock nets together,\
+                from $first behind $first_depth gates"
+        }
 
         # Wire scan_in, each QN to the next SI, and the last QN to scan_out
         set net [scan_port_net $block $in_name]
