@@ -80,4 +80,5 @@ check-figures:
 check-power:
 	python3 scripts/power_ratios.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
 		--signoff '$(CHECK_SIGNOFF)' --rtl $(CHECK_DESIGN_RTL) --rtl-rest $(CHECK_RTL_ABOVE_$(LEVEL)) --models $(CHECK_MODELS) \
-		--design $(CHECK_DESIGN) $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(FUNC_SDC) --platform $(CHECK_PLATFORM) --out $(CHECKS)
+		--design $(CHECK_DESIGN) $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(FUNC_SDC) --platform $(CHECK_PLATFORM) \
+		$(if $(CHECK_PERIOD_NS),--period-ns $(CHECK_PERIOD_NS)) --out $(CHECKS)

@@ -20,7 +20,7 @@ ci-model:
 	python3 model/gen_vectors.py --check
 
 # Lock, design, testbench, coverage and mutants at each level, the testbench at L = 4 and 2, and the ECO's patched
-# testbench on its patched RTL
+# testbench on its patched RTL; lock and design of every later configuration
 ci-function:
 	signoff run signoff/shell_tester.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_function
 	signoff run signoff/shell_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tile_function
@@ -31,41 +31,27 @@ ci-function:
 		BENCH_OUT=build/bench/eco1
 	signoff run signoff/shell_tester_rev2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_function
 	signoff run signoff/shell_tester_rev2_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_eco1_function
-	signoff run signoff/shell_tile_rev3.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tile_rev3_function
-	signoff run signoff/shell_tester_rev3.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev3_function
+	$(foreach level,$(CI_LEVELS),$(foreach rev,rev3 rev4,signoff run signoff/$(level)_$(rev).toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_$(rev)_function &&)) true
 
-# Full-size flow of each level through detailed routing, the second base's and the third bases' too
+# Full-size flow of the newest release's levels, the fourth bases, through detailed routing. They hold release 1.0's
+# outline and pins, so release 1.0's layouts of both levels are built first, without a check of their own; make
+# signoff rebuilds and judges every base.
 ci-flow:
-	$(MAKE) --no-print-directory finish LEVEL=shell_tile
-	$(MAKE) --no-print-directory timing LEVEL=shell_tile REPORT_STAGE=6_final
-	$(MAKE) --no-print-directory views LEVEL=shell_tile
-	$(MAKE) --no-print-directory finish LEVEL=shell_tester
-	$(MAKE) --no-print-directory timing LEVEL=shell_tester REPORT_STAGE=6_final
-	$(MAKE) --no-print-directory finish LEVEL=shell_tester VARIANT=rev2
-	$(MAKE) --no-print-directory timing LEVEL=shell_tester VARIANT=rev2 REPORT_STAGE=6_final
-	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev3
-	$(MAKE) --no-print-directory timing LEVEL=shell_tile VARIANT=rev3 REPORT_STAGE=6_final
-	$(MAKE) --no-print-directory finish LEVEL=shell_tester VARIANT=rev3
-	$(MAKE) --no-print-directory timing LEVEL=shell_tester VARIANT=rev3 REPORT_STAGE=6_final
-	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) &&) true
-	python3 scripts/check_flow_results.py --level shell_tester --variant rev2
-	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) --variant rev3 &&) true
+	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev4
+	$(MAKE) --no-print-directory timing LEVEL=shell_tile VARIANT=rev4 REPORT_STAGE=6_final
+	$(MAKE) --no-print-directory finish LEVEL=shell_tester VARIANT=rev4
+	$(MAKE) --no-print-directory timing LEVEL=shell_tester VARIANT=rev4 REPORT_STAGE=6_final
+	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) --variant rev4 &&) true
 
 # Constraints and taps of each placed level
 ci-early:
-	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --early $(call placed_def,$(level)) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_early &&) true
-	signoff run signoff/shell_tester_rev2.toml --early $(call placed_def,shell_tester,rev2) -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/ci_shell_tester_rev2_early
-	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level)_rev3.toml --early $(call placed_def,$(level),rev3) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_rev3_early &&) true
+	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level)_rev4.toml --early $(call placed_def,$(level),rev4) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_rev4_early &&) true
 
-# Supply feed points, floorplan and scan targets, and equivalence of the last netlists
+# Supply feed points, the grade's period, floorplan and scan targets, and equivalence of the last netlists
 ci-checks: check-supply-points check-supply-points-eco
-	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) &&) true
-	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev2
-	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) VARIANT=rev3 &&) true
-	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) &&) true
-	$(MAKE) --no-print-directory equiv LEVEL=shell_tester VARIANT=rev2
-	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) VARIANT=rev3 &&) true
+	python3 scripts/check_grade_period.py signoff/shell_tile_rev4.toml signoff/shell_tester_rev4.toml
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) VARIANT=rev4 &&) true
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) VARIANT=rev4 &&) true
 
 # Refusals of the metal-only ECO and its apply script, on small inputs
 ci-eco-tests:

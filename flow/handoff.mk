@@ -4,10 +4,12 @@ HANDOFF ?= build/handoff
 HANDOFF_LEVELS := shell_tile shell_tester
 HANDOFF_CORNERS ?= SS FF TT
 
-# Release 3.0: the third bases of the tile and of the top. HANDOFF_RELEASE=2.0 hands off release 1.0's tile with
-# the second base of the top after ECO 1 in metal, 1.1 release 1.0's tile and top after ECO 1, and 1.0 both levels
-# as released.
-HANDOFF_RELEASE ?= 3.0
+# Release 4.0: the fourth bases of the tile and of the top, the speed grade, with its functional constraints at the
+# grade's period. HANDOFF_RELEASE=3.0 hands off the third bases, 2.0 release 1.0's tile with the second base of the
+# top after ECO 1 in metal, 1.1 release 1.0's tile and top after ECO 1, and 1.0 both levels as released.
+HANDOFF_RELEASE ?= 4.0
+HANDOFF_TILE_4.0 = rev4
+HANDOFF_TOP_4.0 = rev4
 HANDOFF_TILE_3.0 = rev3
 HANDOFF_TOP_3.0 = rev3
 HANDOFF_TILE_2.0 = base
@@ -25,11 +27,19 @@ HANDOFF_CHECKS = build/checks$(if $(filter-out base,$(HANDOFF_VARIANT)),/$(HANDO
 HANDOFF_FOLDER = $(HANDOFF)/$(LEVEL)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL),.gds .lef _slow.lib _fast.lib _typical.lib)
 
+# A release of a speed grade hands off the grade's functional constraints, at the period that its levels set
+HANDOFF_GRADE_4.0 = rev4
+HANDOFF_GRADE = $(HANDOFF_GRADE_$(HANDOFF_RELEASE))
+HANDOFF_FUNC_SDC = $(if $(HANDOFF_GRADE),flow/constraints/$(LEVEL)_func_grade.sdc,$(FUNC_SDC))
+ifneq ($(HANDOFF_GRADE),)
+export CORE_PERIOD_PS = $(GRADE_PERIOD_PS)
+endif
+
 .PHONY: handoff handoff-level handoff-sdc handoff-pins check-supply-points check-supply-points-eco
 
 # Collect every level as make signoff left it. Nothing is rebuilt here, so a missing view stops the target.
 handoff: check-supply-points check-supply-points-eco
-	@test -n "$(HANDOFF_TOP)" || { echo "handoff: no release $(HANDOFF_RELEASE); take 3.0, 2.0, 1.1 or 1.0"; exit 1; }
+	@test -n "$(HANDOFF_TOP)" || { echo "handoff: no release $(HANDOFF_RELEASE); take 4.0, 3.0, 2.0, 1.1 or 1.0"; exit 1; }
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
@@ -54,7 +64,7 @@ handoff-level:
 # Constraints of each mode and corner with the port references resolved, each timed again alone
 handoff-sdc:
 	python3 scripts/handoff_sdc.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(HANDOFF_RESULTS)' \
-		--mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --corners $(HANDOFF_CORNERS) \
+		--mode func=$(HANDOFF_FUNC_SDC) --mode shift=$(SHIFT_SDC) --corners $(HANDOFF_CORNERS) \
 		--handoff $(HANDOFF) --out $(HANDOFF_CHECKS)
 
 handoff-pins:
@@ -65,4 +75,4 @@ check-supply-points:
 	python3 scripts/supply_points.py --check
 
 check-supply-points-eco:
-	$(foreach config,eco1 rev2 rev2_eco1 rev3,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true
+	$(foreach config,eco1 rev2 rev2_eco1 rev3 rev4,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true

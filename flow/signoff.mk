@@ -11,20 +11,23 @@ SIGNOFF_REV3_FLAGS ?= $(SIGNOFF_FLAGS)
 # The top's third base misses its power goal, which stands in signoff/pending, and a release run allows nothing
 # open, so a release run gives it the same flags without --release
 SIGNOFF_REV3_TOP_FLAGS ?= $(filter-out --release,$(SIGNOFF_REV3_FLAGS))
+# The fourth bases, the speed grade, take the same unless told otherwise
+SIGNOFF_REV4_TILE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_REV4_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Configurations to sign off: all of them, or one release's set from a clean build (3.0: the third bases of the tile
-# and the top, with their own checks)
+# and the top, with their own checks; 4.0: the fourth bases, the speed grade, with theirs)
 SIGNOFF_SET ?= all
-ifeq ($(filter all 3.0,$(SIGNOFF_SET)),)
-$(error SIGNOFF_SET is all or 3.0, not $(SIGNOFF_SET))
+ifeq ($(filter all 3.0 4.0,$(SIGNOFF_SET)),)
+$(error SIGNOFF_SET is all, 3.0 or 4.0, not $(SIGNOFF_SET))
 endif
 
 .PHONY: signoff
 
 # Build and judge the tile, then the top that places it, then the ECO on the top's routed database, then the second
-# base of the top and ECO 1 made in metal on it, then the third bases of the tile and the top. The third bases hold
-# release 1.0's layouts of both levels, so the set 3.0 builds those too, without signing them off. Every step runs,
-# and the target fails at the end if any of them failed.
+# base of the top and ECO 1 made in metal on it, then the third bases of the tile and the top, then the fourth bases.
+# The third and fourth bases hold release 1.0's layouts of both levels, so the sets 3.0 and 4.0 build those too,
+# without signing them off. Every step runs, and the target fails at the end if any of them failed.
 signoff:
 	@failed=""; \
 	if [ "$(SIGNOFF_SET)" = all ]; then \
@@ -45,6 +48,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks ECO=eco1 ECO_BASE=rev2 || failed="$$failed rev2_eco1:checks"; \
 	fi; \
 	$(MAKE) --no-print-directory views LEVEL=shell_tile || failed="$$failed shell_tile:views"; \
+	if [ "$(SIGNOFF_SET)" != 4.0 ]; then \
 	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev3 || failed="$$failed shell_tile_rev3:views"; \
 	signoff run signoff/shell_tile_rev3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV3_FLAGS) || failed="$$failed shell_tile_rev3:signoff"; \
 	$(MAKE) --no-print-directory -k checks LEVEL=shell_tile VARIANT=rev3 || failed="$$failed shell_tile_rev3:checks"; \
@@ -53,5 +57,16 @@ signoff:
 	$(MAKE) --no-print-directory -k checks LEVEL=shell_tester VARIANT=rev3 || failed="$$failed shell_tester_rev3:checks"; \
 	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev3 || failed="$$failed shell_tester_rev3:floorplan"; \
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_BASE=rev3 || failed="$$failed shell_tester_rev3:spare-reach"; \
+	fi; \
+	if [ "$(SIGNOFF_SET)" != 3.0 ]; then \
+	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev4 || failed="$$failed shell_tile_rev4:views"; \
+	signoff run signoff/shell_tile_rev4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV4_TILE_FLAGS) || failed="$$failed shell_tile_rev4:signoff"; \
+	$(MAKE) --no-print-directory -k checks LEVEL=shell_tile VARIANT=rev4 || failed="$$failed shell_tile_rev4:checks"; \
+	$(MAKE) --no-print-directory views LEVEL=shell_tester VARIANT=rev4 || failed="$$failed shell_tester_rev4:views"; \
+	signoff run signoff/shell_tester_rev4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV4_TOP_FLAGS) || failed="$$failed shell_tester_rev4:signoff"; \
+	$(MAKE) --no-print-directory -k checks LEVEL=shell_tester VARIANT=rev4 || failed="$$failed shell_tester_rev4:checks"; \
+	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev4 || failed="$$failed shell_tester_rev4:floorplan"; \
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_BASE=rev4 || failed="$$failed shell_tester_rev4:spare-reach"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration of the set $(SIGNOFF_SET) and every check passed"

@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--runs", nargs="+", default=["workload", "idle", "partial"])
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, help="clock period that the bench runs at, the level's own where "
+                        "it is not the bench's default")
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--timeout", type=int, default=5400)
     args = parser.parse_args()
@@ -157,12 +159,16 @@ def main():
         report.step(f"power of {args.level} read under {len(scopes)} scopes of the bench")
 
         activities = []
+        period = [f"+period_ns={args.period_ns}"] if args.period_ns else []
+        if period:
+            report.step(f"bench runs at {args.period_ns} ns")
         for run in args.runs:
             # Find the run's window on the RTL, which is quick
             log = report.work / f"{run}_rtl.log"
             code = run_tool(report, "CHECK_SIMULATE",
                             ["--top", bench_top, "--threads", threads, "--known-start", args.seed, "--",
-                             cells] + models + rtl + bench + [f"+test={run}"], log, args.timeout, "the simulator")
+                             cells] + models + rtl + bench + [f"+test={run}"] + period, log, args.timeout,
+                            "the simulator")
             if code != 0:
                 raise CheckError(f"the simulator failed on run {run}:\n{tail(log)}")
             start_ns = bench_figures(log, run)
@@ -176,7 +182,7 @@ def main():
                             ["--top", bench_top, "--threads", threads, "--known-start", args.seed,
                              "--activity", activity, "--activity-scope", f"{bench_top}.{args.dut}",
                              "--activity-from-ps", start_ns * 1000, "--"]
-                            + [cells] + rest + models + netlists + bench + [f"+test={run}"],
+                            + [cells] + rest + models + netlists + bench + [f"+test={run}"] + period,
                             log, args.timeout, "the simulator")
             if code != 0:
                 raise CheckError(f"the simulator failed on run {run} with the netlists:\n{tail(log)}")
