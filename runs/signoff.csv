@@ -140,3 +140,21 @@ shell_tile_rev3,setup_slack_ns,0.011621
 shell_tile_rev3,synth_cells,33552
 shell_tile_rev3,timed_endpoints,23394
 shell_tile_rev3,wire_length_um,141991
+shell_tile_rev4,bench_cycles,8250
+shell_tile_rev4,bench_lanes,8
+shell_tile_rev4,bench_latency_cycles,34
+shell_tile_rev4,bench_pairs_per_kcycle,1000
+shell_tile_rev4,bench_window_end_ns,5475
+shell_tile_rev4,bench_window_start_ns,4795
+shell_tile_rev4,cell_area_um2,5149.25
+shell_tile_rev4,core_area_um2,7780.79
+shell_tile_rev4,die_area_um2,7972.49
+shell_tile_rev4,excepted_endpoints,0
+shell_tile_rev4,exceptions,1
+shell_tile_rev4,hold_slack_ns,0.000315
+shell_tile_rev4,period_ns,0.625
+shell_tile_rev4,power_mw,23.5945
+shell_tile_rev4,setup_slack_ns,0.001227
+shell_tile_rev4,synth_cells,35041
+shell_tile_rev4,timed_endpoints,23394
+shell_tile_rev4,wire_length_um,146884
