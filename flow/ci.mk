@@ -37,6 +37,7 @@ ci-function:
 # outline and pins, so release 1.0's layouts of both levels are built first, without a check of their own; make
 # signoff rebuilds and judges every base.
 ci-flow:
+	$(MAKE) --no-print-directory views LEVEL=shell_tile
 	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev4
 	$(MAKE) --no-print-directory timing LEVEL=shell_tile VARIANT=rev4 REPORT_STAGE=6_final
 	$(MAKE) --no-print-directory finish LEVEL=shell_tester VARIANT=rev4
