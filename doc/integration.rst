@@ -20,6 +20,29 @@ The RTL was frozen at commit b1d8831, after the first full pass of both
 levels, and ``rtl/`` is release 1.0's. Changes to the released design are
 made as ECOs on a routed top (``doc/eco.rst``).
 
+Speed grades
+------------
+
+Two grades share the same function, ports, pin shapes, outline and port
+budgets in ps. The 1.6 GHz grade is signed off on the fourth bases
+(``VARIANT=rev4``, run record 26) but not yet released: its clean-checkout
+release run and hand-off are still to run.
+
+=========  ==========  ================  ===============  ==============  =========================
+Grade      Clock (SS)  Latency           Full-load power  Energy a pair   Built by
+=========  ==========  ================  ===============  ==============  =========================
+1.47 GHz   680 ps      34 cycles, 23.1   312.07 mW        212.2 pJ        release 3.0, ``make
+                       ns                                                 signoff SIGNOFF_SET=3.0``
+1.6 GHz    625 ps      34 cycles, 21.3   339.26 mW        212.0 pJ        fourth bases, ``make
+                       ns                                                 signoff SIGNOFF_SET=4.0``
+=========  ==========  ================  ===============  ==============  =========================
+
+The shift mode stays at 200 MHz and the ring clock at 100 MHz in both. The
+1.6 GHz grade's functional constraints take the period from
+``CORE_PERIOD_PS`` (``flow/constraints/*_func_grade.sdc``); ``make handoff``
+hands off the fourth bases with them by default once they are built, and
+``HANDOFF_RELEASE=3.0`` release 3.0.
+
 Changes in release 3.0
 ----------------------
 

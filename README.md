@@ -18,6 +18,46 @@ base's spare modules, each now with a tie-high cell as well.
 
 ![Routed top level of release 3.0, drawn by make picture-routed LEVEL=shell_tester VARIANT=rev3 in the release run of 2ce23c0, without its supply straps](doc/images/shell_tester_rev3_routed.png)
 
+## The 1.6 GHz grade (fourth bases, release 4.0 not yet cut)
+
+The fourth bases of both levels (`VARIANT=rev4`, run records 24 to 26) are
+a speed grade of release 3.0's function at 625 ps (1.6 GHz) at SS, with
+release 1.0's outline, pins and pin order at both levels and the third
+base's spare modules at the top. The tile is synthesized again aimed at
+625 ps; the functional constraints take the period from `CORE_PERIOD_PS`
+(`flow/constraints/*_func_grade.sdc`, `flow/grade.mk`), and the 1.47 GHz
+constraints stay as they were. The period goal of 625 ps is met at both
+levels: no relaxed period was needed.
+
+Release 4.0 has not been cut: the clean-checkout run of `make signoff
+SIGNOFF_SET=4.0 SIGNOFF_FLAGS=--release` and `make handoff` were not run.
+The figures below are from whole sign-off runs with `--record` on the
+working tree at commit c2efb50's settings and scripts (the later commits
+before fa765a7 change docs, pending rows and CI only): `shell_tile_rev4`
+SIGNOFF PASS, 28 checks, and `shell_tester_rev4` SIGNOFF PASS, 30 checks,
+goals included (record 26). They ran on layouts built in the working tree,
+not from a clean checkout; the tile's final DEF was rebuilt identically
+from its committed settings.
+
+| | Release 3.0 (1.47 GHz) | Fourth bases (1.6 GHz) |
+|---|---|---|
+| Clock at SS | 680 ps | 625 ps |
+| Tile setup / hold | +11.6 / +7.8 ps | +1.2 / +0.3 ps |
+| Top setup / hold | +21.8 / +13.4 ps | +18.5 / +12.2 ps |
+| Tile view's period | 678.7 ps (1.3 ps to 680) | 619.8 ps (5.2 ps to 625) |
+| Tile power | 21.20 mW | 23.59 mW |
+| Full-load power | 312.07 mW | 339.26 mW (goal 351.1 mW) |
+| Energy per pair (one pair a cycle) | 212.2 pJ | 212.0 pJ |
+| SLVT share: tile, top, whole design | 17.5%, 6.4%, 15.9% | 27.9%, 11.3%, 25.5% |
+| Tile utilization | 67.0% | 66.6% |
+| Static IR drop, tile / top | 0.36% / 1.41% | 0.45% / 1.57% |
+| Latency | 34 cycles, 23.1 ns | 34 cycles, 21.3 ns |
+| Overflow ahead of detailed routing | 383 tracks | 346 tracks |
+
+CI lays out only the fourth bases (with release 1.0's layouts that they
+hold to, unchecked); `make signoff` rebuilds the older bases (each
+release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`).
+
 ## Release 3.0: targets and results
 
 Release 3.0 is commit 2ce23c0. Both levels are third bases
@@ -264,13 +304,15 @@ bench, coverage and mutant checks at both levels, the testbench with its
 clock-gate checks at L = 8, 4 and 2, ECO 1's patched testbench (the sign-off
 command's lock, design and bench checks of its configuration, and every L),
 the lock, design and bench checks of the second base's and its ECO's
-configurations and the lock and design checks of the third bases', the
-layout flow at full size through detailed routing at both levels, for the
-second base and for both third bases, the early sign-off checks on each
-placed design, the floorplan checks (on the second and third bases with
-their spares and ties placed), the equivalence of each level's last netlist
-with the RTL (the top's third base with ECO 1's patched copy), and the
-metal-only ECO's tests on small inputs and a small layout. Other targets:
+configurations and the lock and design checks of the third and fourth
+bases', the layout flow at full size through detailed routing of the
+fourth bases alone (the newest levels), the early sign-off checks on each
+placed fourth base, the check that the grade's period agrees between make
+and sign-off, the floorplan checks (the top with its spares and ties
+placed), the equivalence of each fourth base's netlist with the RTL (the
+top with ECO 1's patched copy), and the metal-only ECO's tests on small
+inputs and a small layout. The older bases are laid out and judged by
+`make signoff`. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -288,10 +330,12 @@ metal-only ECO's tests on small inputs and a small layout. Other targets:
 | `make eco-tests` | the metal-only ECO's refusals and its apply script's hold and setup handling, on small hand-written inputs and a small layout routed in seconds (`runs/17-eco-mode-tests.rst`) |
 | `make eco-checks` | the own checks on the ECO'd top, with release 1.0's tile (`ECO_BASE=rev2` for the metal-only ECO) |
 | `make eco-picture LEVEL=shell_tester` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's); it stops without the level, whose views it reads |
-| `make handoff` | after `make signoff`: release 3.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile's and the top's third bases, in `build/handoff` (`HANDOFF_RELEASE=2.0`, `1.1` or `1.0` for the earlier releases) |
+| `make handoff` | after `make signoff`: by default the fourth bases (release 4.0, with the grade's constraints); `HANDOFF_RELEASE=3.0` for release 3.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile's and the top's third bases, in `build/handoff` (`HANDOFF_RELEASE=2.0`, `1.1` or `1.0` for the earlier releases) |
 | `make picture-routed LEVEL=...` | a picture of the routed layout (the README's, for the top) |
 | `make gds LEVEL=... VARIANT=rev3` | the third base of the tile (from release 1.0's synthesis) or of the top (from ECO 1's patched copy, around the tile's third base, with release 1.0's pins held and spares with tie-high cells placed) |
 | `make power-breakdown LEVEL=...` | power of one sign-off run by class, threshold and unit, in `build/power/LEVEL` (`POWER_RELEASE=3.0` for the third bases' runs; `make power-breakdown-tests` shows it stop on bad inputs) |
+| `make gds LEVEL=... VARIANT=rev4` | the fourth base, the 1.6 GHz grade, of the tile or of the top; `CORE_PERIOD_PS` sets another period for a trial |
+| `make signoff SIGNOFF_SET=4.0` | the grade's set from a clean build: release 1.0's layouts, then the fourth bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV4_TILE_FLAGS`, `SIGNOFF_REV4_TOP_FLAGS`) |
 | `make signoff SIGNOFF_SET=3.0` | release 3.0's set from a clean build: release 1.0's layouts, which the third bases hold to, then the third bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV3_FLAGS`; the top takes them without `--release`, `SIGNOFF_REV3_TOP_FLAGS`) |
 | `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, and the third bases, each with its own sign-off and checks (`SIGNOFF_SET=all`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
 
