@@ -11,13 +11,23 @@ Every valid/ready port transfers on a rising edge at which both valid and
 ready are high. The result port has a valid only, because the sort buffer
 downstream always accepts.
 
+Speed grades
+------------
+
+The 1.47 GHz grade (release 3.0) runs clk at 680 ps and the 1.6 GHz grade
+(the fourth bases, signed off and not yet released) at 625 ps, both at SS,
+0.63 V, 100 C. Ports, pins, latency in cycles (34) and the port budgets in
+ps are the same in both: latency is 23.1 ns at 680 ps and 21.3 ns at
+625 ps. Full-load power is 312.07 mW and 339.26 mW, 212.2 pJ and 212.0 pJ a
+pair. The integration notes give the release that builds each.
+
 Top ports
 ---------
 
 =================  =====  =========  =====  ===========================================
 Port               Dir    Width      Edge   Meaning
 =================  =====  =========  =====  ===========================================
-clk                in     1          north  core clock, 680 ps
+clk                in     1          north  core clock, 680 ps (625 ps in the 1.6 GHz grade)
 rst_n              in     1          north  core reset, active low, asynchronous to clk
 ring_clk           in     1          north  ring clock, 10 ns, asynchronous to clk
 ring_rst_n         in     1          north  ring reset, active low
