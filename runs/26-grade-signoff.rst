@@ -57,6 +57,36 @@ both corners in one session with the scan enable left free, reads -1.6 ps
 at the tile and -8.3 ps at the top; both stand in ``signoff/pending``, and
 sign-off's slack checks pass.
 
+Own checks
+----------
+
+``make -k checks`` on both fourth bases, ``make check-floorplan
+LEVEL=shell_tester VARIANT=rev4`` and ``make spare-reach
+SPARE_REACH_BASE=rev4`` ran after the sign-off runs, on the same layouts.
+
+- Tile: scan shift, reset states, figures (utilization 66.61%, SLVT
+  27.93%, 99.34% of flops gated, port registers within 6.4 ps of the mean
+  at SS) and power ratios (idle 1.69%, partial load 35.1% of full load,
+  the bench at 0.625 ns) passed.
+- Top: scan shift, reset states, figures (SLVT 25.55% of the whole
+  design's 367,143 cells, 97.95% of flops gated, port registers within 21.5 ps
+  of the mean at SS) and power ratios (idle 5.63%, partial load 35.44%)
+  passed.
+- **Flat timing failed**: setup at SS in functional mode misses by
+  15.16 ps, on ``fill_ready`` (-15.2 ps) and three result outputs
+  (``res_tag[96]`` -11.6, ``res_lower[57]`` -4.3, ``res_upper[56]``
+  -0.9 ps). Hold (+9.95 ps at FF, +25.47 at SS) and shift mode pass. The
+  flat check counts the port budgets from the mean clock arrival of every
+  register of the hierarchy, the tiles' included, which comes later than
+  that of the top's own registers that sign-off of the top counts from
+  (+18.5 ps there), so the top's output paths have less time in the flat
+  reading. It was not repaired in this job; a layout of the top that keeps
+  its output registers' paths some 20 ps inside their budget would close
+  it.
+- Floorplan check of the top with spares and ties placed: passed (widest
+  channel 11.61 um). Spare reach: 92.6% of the top's 8,380 registers have
+  every spare type within 100 um.
+
 Not run
 -------
 

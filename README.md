@@ -54,6 +54,13 @@ from its committed settings.
 | Latency | 34 cycles, 23.1 ns | 34 cycles, 21.3 ns |
 | Overflow ahead of detailed routing | 383 tracks | 346 tracks |
 
+The project's own checks of the fourth bases passed but for one: **flat
+timing of the hierarchy at 625 ps misses setup by 15.16 ps** on `fill_ready`
+and three result outputs, because the flat check counts port budgets from
+the mean arrival of all registers, the tiles' included (record 26). Open
+for the grade: that miss, the clean-checkout release run with `--release`
+and `make handoff`, and the nine-configuration `make signoff`.
+
 CI lays out only the fourth bases (with release 1.0's layouts that they
 hold to, unchecked); `make signoff` rebuilds the older bases (each
 release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`).
