@@ -180,13 +180,13 @@ The findings that came with the job of the 1.6 GHz grade, and the two rows it as
 ======  ====================================================  ========  ==================================================  ===========================================
 Case    Failing case                                          Severity  Fix                                                 Test or run
 ======  ====================================================  ========  ==================================================  ===========================================
-N1      CI took 33 minutes on eight idle cores at f04e083,    medium    CI lays out only the newest release's levels, the   The clean-checkout CI run of 5d0a803 (run
+N1      CI took 33 minutes on eight idle cores at f04e083,    medium    CI lays out only the newest release's levels, the   The clean-checkout CI run of db60e86 (run
         over its 30-minute aim.                                         fourth bases, and keeps the lock, design and bench  record 26); ``make signoff`` rebuilds the
                                                                         runs of every configuration.                        older bases.
-N2      A working brief of release 3.0 lacked part of the   medium    A matter of how work is briefed, not of the         none: nothing in the design or its flow
+N2      A working brief of release 3.0 lacked part of the     medium    A matter of how work is briefed, not of the         none: nothing in the design or its flow
         rules it was to carry.                                          design; nothing in the repository changes.          to run
-N3      Release 3.0's tile view states 678.7 ps against 680.  low       Nothing changes in 3.0. The grade's table gives the  The fourth base's tile view: 619.8 ps
-                                                                        tile view's period and its margin to 625 ps.        (run records 25 and 26)
+N3      Release 3.0's tile view states 678.7 ps against 680.  low       Nothing changes in 3.0. The grade's table gives     The fourth base's tile view: 619.8 ps
+                                                                        the tile view's period and margin to 625 ps.        (run records 25 and 26)
 B1      Timing budget of the grade before any layout.         --        Record 24, with estimates marked as estimates.      ``scripts/grade_budget.tcl`` on the routed
                                                                                                                             third bases and release 1.0's levels
 ======  ====================================================  ========  ==================================================  ===========================================

@@ -80,11 +80,11 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 22-power-recovery         top rev3      sign-off     +21.8   0       +13.4   383       0     6,790
 23-release-3.0            tile rev3     sign-off     +11.6   0       +7.8    0         0     5,179
 23-release-3.0            top rev3      sign-off     +21.8   0       +13.4   383       0     6,790
-24-grade-budget           tile rev3     625 ps, as   -43.4   -16289                                 5,179
-24-grade-budget           top rev3      625 ps, as   -32.9   -3240                                  6,790
-25-grade-attempts         tile rev4_a1  sign-off     -21.5           -3.7    0                        5,214
-25-grade-attempts         tile rev4_a2  sign-off     -8.7            -3.0    0                        5,257
-25-grade-attempts         top rev4_spnd routed                               1,046
+24-grade-budget           tile rev3     625 ps       -43.4   -16289                          5,179
+24-grade-budget           top rev3      625 ps       -32.9   -3240                           6,790
+25-grade-attempts         tile rev4_a1  sign-off     -21.5           -3.7    0               5,214
+25-grade-attempts         tile rev4_a2  sign-off     -8.7            -3.0    0               5,257
+25-grade-attempts         top spend     routed                               1,046
 26-grade-signoff          tile rev4     sign-off     +1.2    0       +0.3    0         0     5,149
 26-grade-signoff          top rev4      sign-off     +18.5   0       +12.2   346       0     6,746
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
@@ -154,5 +154,5 @@ The rows of record 24 time release 3.0's routed levels at 625 ps with the
 grade's constraints, layouts unchanged. The rows of record 25 are the tile's
 attempts 1 and 2 (the sign-off command's slack check; area from the flow
 less 33 um2, as sign-off counts it) and the top with the third base's power
-settings on a trial tile (the flow's global route). The rows of record 26
+settings (`rev4_spend`) on a trial tile (the flow's global route). The rows of record 26
 are whole sign-off runs on the working tree, not a clean checkout.
