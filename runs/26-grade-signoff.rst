@@ -87,6 +87,16 @@ SPARE_REACH_BASE=rev4`` ran after the sign-off runs, on the same layouts.
   channel 11.61 um). Spare reach: 92.6% of the top's 8,380 registers have
   every spare type within 100 um.
 
+CI
+--
+
+``.ci/run`` passed on a clean checkout of db60e86 with an empty HOME and an
+empty build folder in 1,354 s (22 min 34 s), pinned to cores 0 to 7
+(``THREADS=8 CPUS=0-7 SIGNOFF_JOBS=8``). It lays out the fourth bases
+alone. The run before it, on d89bb02, stopped in the tile's equivalence
+check, whose stamp check left out the grade's synthesis inputs; that was
+fixed in db60e86.
+
 Not run
 -------
 

@@ -63,7 +63,9 @@ and `make handoff`, and the nine-configuration `make signoff`.
 
 CI lays out only the fourth bases (with release 1.0's layouts that they
 hold to, unchecked); `make signoff` rebuilds the older bases (each
-release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`).
+release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`). CI passed on a
+clean checkout of db60e86 with an empty HOME in 22 min 34 s on eight cores
+(0 to 7) that nothing else used; the commits after it change docs only.
 
 ## Release 3.0: targets and results
 
