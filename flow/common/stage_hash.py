@@ -129,10 +129,12 @@ def main():
             text = content.decode(errors="replace")
             pending.extend(referenced_files(text, root))
 
-            # Hash the project's own variables that a hook reads
+            # Hash the project's own variables that a hook reads, and the files that they name, such as a script
+            # that the hook sources by a variable
             for name in sorted(set(re.findall(r"env\((\w+)\)", text)) - LEFT_OUT):
                 if name in values and name not in names:
                     digest.update(f"{name}={values[name]}\n".encode())
+                    pending.extend(values[name].split())
 
     print(digest.hexdigest())
     for path in sorted(seen):
