@@ -160,11 +160,15 @@ picture-routed: finish
 	$(FLOW) do-picture PICTURE_DEF=$(CURDIR)/$(RESULTS)/6_final.def \
 		PICTURE_FILE=$(CURDIR)/$(BUILD)/$(LEVEL)$(if $(VARIANT_FLOW_VARS),_$(VARIANT))_routed.png PICTURE_RESOLUTION=$(PICTURE_ROUTED_RESOLUTION)
 
-# Timing of a saved stage, with failing endpoints split by unit
+# Timing of a saved stage, with failing endpoints split by unit: each mode with its own constraints at each corner
+# alone, as sign-off times them
 REPORT_STAGE ?= 3_place
+REPORT_CORNERS ?= slow fast
+REPORT_MODES ?= func=$(CURDIR)/$(FUNC_SDC) shift=$(CURDIR)/$(SHIFT_SDC)
 timing:
 	@mkdir -p $(REPORTS)
-	$(FLOW) do-timing REPORT_STAGE=$(REPORT_STAGE) REPORT_FILE=$(CURDIR)/$(REPORTS)/timing_$(REPORT_STAGE).txt
+	$(FLOW) do-timing REPORT_STAGE=$(REPORT_STAGE) REPORT_FILE=$(CURDIR)/$(REPORTS)/timing_$(REPORT_STAGE).txt \
+		REPORT_CORNERS='$(REPORT_CORNERS)' REPORT_MODES='$(REPORT_MODES)'
 
 # Floorplan and scan targets, on the placed design unless told another stage
 CHECK_STAGE ?= 3_place

@@ -21,7 +21,13 @@ do-picture:
 
 .PHONY: do-timing
 do-timing:
-	$(OPENROAD_CMD) -no_splash $(COMMON_DIR)/report_timing.tcl > $(REPORT_FILE).log 2>&1 || (tail $(REPORT_FILE).log; exit 1)
+	$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
+		REPORT_CORNER=$(corner) REPORT_SDC=$(word 2,$(subst =, ,$(mode))) \
+		REPORT_FILE=$(REPORT_FILE).$(word 1,$(subst =, ,$(mode)))_$(corner) \
+		$(OPENROAD_CMD) -no_splash $(COMMON_DIR)/report_timing.tcl > $(REPORT_FILE).$(word 1,$(subst =, ,$(mode)))_$(corner).log 2>&1 \
+		|| (tail $(REPORT_FILE).$(word 1,$(subst =, ,$(mode)))_$(corner).log; exit 1);))
+	python3 $(COMMON_DIR)/timing_modes.py --out $(REPORT_FILE) \
+		--parts $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(word 1,$(subst =, ,$(mode)))_$(corner)))
 	python3 $(COMMON_DIR)/timing_by_unit.py $(REPORT_FILE).ends > $(REPORT_FILE).units
 	cat $(REPORT_FILE) $(REPORT_FILE).units
 

@@ -1,22 +1,25 @@
-# Stage timing report
+# Stage timing report of one mode at one corner, as sign-off times them: the mode's own constraints, with the scan
+# enable held as the mode holds it, and one corner loaded, so that the port budgets' reference register is picked at
+# that corner alone
 
 set stage $::env(REPORT_STAGE)
-read_db $::env(RESULTS_DIR)/$stage.odb
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
-    }
+set corner $::env(REPORT_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
 }
+read_db $::env(RESULTS_DIR)/$stage.odb
 if {[string index $stage 0] >= 4} {
     set ::clock_tree_built 1
 }
-source $::env(RESULTS_DIR)/1_2_yosys.sdc
+source $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string index $stage 0] >= 5} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
     estimate_parasitics -placement
+}
+if {[string index $stage 0] >= 4} {
+    set_propagated_clock [all_clocks]
 }
 
 # Summaries
