@@ -10,9 +10,18 @@ if {[info exists ::env(GRADE_EFFORT)] && $::env(GRADE_EFFORT) ne ""} {
 # With GRADE_AREA_PER_PERIOD, the repairs value 1 % of the period at that many percent of area (the tool's default
 # is 1.2 far from the target); with GRADE_CLOSE_REACHABLE = 1, a repair that leaves the clock missed still closes the
 # ends within reach. Both are kept in the database.
-if {[info exists ::env(GRADE_AREA_PER_PERIOD)] && $::env(GRADE_AREA_PER_PERIOD) ne ""} {
-    set_opt_config -area_per_period $::env(GRADE_AREA_PER_PERIOD)
-    puts "grade_settings: 1 % of period worth $::env(GRADE_AREA_PER_PERIOD) % of area"
+# GRADE_ROUTED_AREA_PER_PERIOD, where set, takes its place in the repair of the routed layout (stage droute).
+set grade_area_per_period ""
+if {[info exists ::env(GRADE_AREA_PER_PERIOD)]} {
+    set grade_area_per_period $::env(GRADE_AREA_PER_PERIOD)
+}
+if {[info exists ::grade_stage] && $::grade_stage eq "droute" && [info exists ::env(GRADE_ROUTED_AREA_PER_PERIOD)] \
+        && $::env(GRADE_ROUTED_AREA_PER_PERIOD) ne ""} {
+    set grade_area_per_period $::env(GRADE_ROUTED_AREA_PER_PERIOD)
+}
+if {$grade_area_per_period ne ""} {
+    set_opt_config -area_per_period $grade_area_per_period
+    puts "grade_settings: 1 % of period worth $grade_area_per_period % of area"
 }
 if {[info exists ::env(GRADE_CLOSE_REACHABLE)] && $::env(GRADE_CLOSE_REACHABLE) ne ""} {
     set_opt_config -close_reachable $::env(GRADE_CLOSE_REACHABLE)
