@@ -67,6 +67,14 @@ check-flat-timing:
 	python3 scripts/flat_timing.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
 		--signoff '$(CHECK_SIGNOFF)' --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --out $(CHECKS)
 
+# Port paths of a level with its blocks, read flat and alone, for the port budgets' record; it judges nothing
+PORT_PATHS_NAMED ?=
+.PHONY: port-paths
+port-paths:
+	@test -n "$(CHECK_BLOCKS)" || { echo "port-paths: $(LEVEL) places no hardened level"; exit 1; }
+	python3 scripts/port_paths.py --level $(LEVEL) --blocks $(CHECK_BLOCKS) --results '$(CHECK_RESULTS)' \
+		--signoff '$(CHECK_SIGNOFF)' --sdc $(FUNC_SDC) $(if $(PORT_PATHS_NAMED),--named $(PORT_PATHS_NAMED)) --out $(CHECKS)
+
 # Slack of a level alone, beside its margin between registers, which leaves the port budgets out
 .PHONY: register-timing
 register-timing:
