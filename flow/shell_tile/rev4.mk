@@ -41,22 +41,11 @@ export GRADE_AREA_PER_PERIOD = 2
 export SKIP_VT_SWAP = 0
 
 # On the routed layout, cells of the paths within 12 ps of setup go to SLVT up to a share of 30%, and the timing
-# left is repaired on extracted parasitics, 3 ps past setup and 8 ps past hold. The routed tile's last misses are
-# input paths into the frame engine's multiplier registers, whose clock comes 35 ps before the port budgets'
-# reference register. The budgets count from the register nearest the mean clock arrival, which the repair picks with
-# both corners loaded and the final report and sign-off pick at one corner: the picks differ by up to 3 ps on these
-# paths, and with a margin of 2 ps the final report read -1.5 ps where the repair had stopped at +1.6 ps. So the
-# repair prices every net exactly, as the final report does, prices 1% of period at 20% of area (the tile has 2,500
-# um2 free in the held outline), routes a round for any gain, and runs again once the constraints have picked the
-# reference register anew on the repaired tree (run record 27). The scan inputs' paths have about 6 ps between their
-# setup and hold at 625 ps: a setup margin of 5 ps left their hold 0.35 ps short at sign-off, and 3 ps leaves it
-# +0.06 ps at FF.
+# left is repaired on extracted parasitics, 2 ps past setup and 8 ps past hold for the gap to sign-off's
+# extraction. The scan inputs' paths have about 6 ps between their setup and hold at 625 ps, and a setup margin of
+# 5 ps left their hold 0.35 ps short at sign-off.
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/routed_closure.tcl
 export VT_SWAP_MARGIN = 12
 export VT_SWAP_SHARE = 30
-export ROUTED_SETUP_MARGIN = 3
-export ROUTED_EXACT_EXTRACTION = 1
-export ROUTED_ALL_GAINS = 1
-export ROUTED_REPICK = 1
-export GRADE_ROUTED_AREA_PER_PERIOD = 20
+export ROUTED_SETUP_MARGIN = 2
 export ROUTED_HOLD_MARGIN = 8
