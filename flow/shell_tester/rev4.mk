@@ -28,6 +28,21 @@ export PRE_DETAIL_PLACE_TCL = $(POWER_SETTINGS_TCL)
 # Every net is routed again from the start ahead of detailed routing, and the routed layout's timing is repaired,
 # as on the third base
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/detail_route_before.tcl
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/routed_outputs.tcl
 export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 10
+
+# The routed layout's repair counts each output's setup as the flat reading of the whole macro counts it
+# (output_reference.tcl, routed_outputs.tcl). Read flat at SS, the routed fourth bases put the budgets' reference
+# register's early clock arrival at 423 to 425 ps, 10 to 12 ps before that of the top's own reference register
+# (run record 27). The repair times each output's setup from 423 ps, with no reference register and no credit for
+# the clock path that the output's register shares with the reference register (15.4 ps at least), which covers the
+# gap between the repair's extraction and sign-off's on the outputs' long wires: timed from 435 ps, the repair ended
+# at +1.8 ps and the flat reading on sign-off's parasitics at -5.9 ps on the east edge's result outputs, 240 um from
+# their registers. The repair prices every net exactly. Only the routed repair reads the figure: at the tree's
+# repair, placement's wire estimates put the outputs 150 ps short, and repairing them there cost the inputs and the
+# paths between registers slack. The figure follows both levels' clock trees: re-derive it with 'make port-paths'
+# whenever either tree changes.
+export OUTPUT_REFERENCE_PS = 423
+export OUTPUT_REFERENCE_CLOCK = clk
+export ROUTED_EXACT_EXTRACTION = 1
