@@ -190,3 +190,24 @@ N3      Release 3.0's tile view states 678.7 ps against 680.  low       Nothing 
 B1      Timing budget of the grade before any layout.         --        Record 24, with estimates marked as estimates.      ``scripts/grade_budget.tcl`` on the routed
                                                                                                                             third bases and release 1.0's levels
 ======  ====================================================  ========  ==================================================  ===========================================
+
+Review of the 1.6 GHz grade
+---------------------------
+
+The two rows that the release of the grade asked for.
+
+======  ====================================================  ========  ==================================================  ===========================================
+Case    Failing case                                          Severity  Fix                                                 Test or run
+======  ====================================================  ========  ==================================================  ===========================================
+F1      Flat timing of the fourth bases missed setup at SS    high      The top's routed repair times each output's setup   ``make port-paths`` and ``make
+        by 15.16 ps on ``fill_ready`` and three result                  from the flat reading's reference arrival (423      check-flat-timing`` before and after (run
+        outputs: the flat reference register lies in a                  ps), with no shared-path credit, and prices every   record 27); the release run of 4.0
+        tile, 12.3 ps earlier than the top's own, and the               net exactly (``flow/common/output_reference.tcl``)  (run record 27)
+        top's sign-off read the output paths 45 ps better
+        than the project's timer, so none was repaired.
+F2      The grade changed how release 1.0's top finds its     medium    None needed where the older sets still pass; a      ``make signoff SIGNOFF_SET=all`` at the
+        tile views and what the equivalence stamp counts,               configuration that fails is fixed in the scripts    release commit from an empty build folder
+        which could break the older releases' rebuild.                  that changed.                                       (not yet run); its layouts built there
+                                                                                                                            without sign-off, release 3.0's byte for
+                                                                                                                            byte as at its own commit (record 27)
+======  ====================================================  ========  ==================================================  ===========================================

@@ -87,6 +87,12 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 25-grade-attempts         top spend     routed                               1,046
 26-grade-signoff          tile rev4     sign-off     +1.2    0       +0.3    0         0     5,149
 26-grade-signoff          top rev4      sign-off     +18.5   0       +12.2   346       0     6,746
+27-flat-timing            flat rev4     before       -15.2           +9.9
+27-flat-timing            flat rev4     after        +6.6            +9.9
+27-flat-timing            tile repick   slack        +1.7            +0.1
+27-flat-timing            top rev4      sign-off     +16.1   0       +9.9    346       0     6,756
+27-flat-timing            tile rev4     release      +1.2    0       +0.3    0         0     5,149
+27-flat-timing            top rev4      release      +16.1   0       +9.9    346       0     6,756
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -156,3 +162,10 @@ attempts 1 and 2 (the sign-off command's slack check; area from the flow
 less 33 um2, as sign-off counts it) and the top with the third base's power
 settings (`rev4_spend`) on a trial tile (the flow's global route). The rows of record 26
 are whole sign-off runs on the working tree, not a clean checkout.
+
+The rows of record 27 are the project's flat timing check of the whole
+hierarchy at 625 ps before and after the top's output repair (setup at SS
+in functional mode, hold at FF), on sign-off's parasitics; the sign-off
+command's slack check of the trial tile ``rev4_repick``; the top's record
+runs on the working tree; and the release run of 4.0 from a clean checkout
+of 82e5d61.

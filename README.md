@@ -6,66 +6,104 @@ and a base triangle it returns, for each of the triangle's 64 subtriangles,
 a conservative 8-bit interval of the ray segment over which the ray may lie
 between the subtriangle's minimum and maximum height planes. At full rate it
 takes one pair and delivers 64 intervals every cycle. It is one hard macro
-on ASAP7 at 680 ps (1.47 GHz), built in two levels: `shell_tile`, hardened
+on ASAP7, built in two levels: `shell_tile`, hardened
 once and placed eight times, and the top `shell_tester`, which holds the
 eleven SRAM macros, the scheduler, the rotation crossbar, the result edge
 and the control ring.
 
-Release 3.0 has the function of release 2.0, ECO 1 included, on third
-layouts of both levels that draw less power at the same clock, with release
-1.0's outline, pins and pin order at both levels. The top keeps the second
-base's spare modules, each now with a tie-high cell as well.
+It comes in two speed grades of the same function: release 3.0 at 680 ps
+(1.47 GHz) at SS, and release 4.0, the 1.6 GHz grade, at 625 ps. Both have
+the function of release 2.0, ECO 1 included, on layouts of their own at
+both levels with release 1.0's outline, pins and pin order, and both keep
+the second base's spare modules at the top, each with a tie-high cell.
+Release 3.0's third layouts draw less power than release 2.0 at the same
+clock; release 4.0's fourth layouts take the tile's RTL through synthesis
+again aimed at 625 ps.
 
-![Routed top level of release 3.0, drawn by make picture-routed LEVEL=shell_tester VARIANT=rev3 in the release run of 2ce23c0, without its supply straps](doc/images/shell_tester_rev3_routed.png)
+![Routed top level of release 4.0, drawn by make picture-routed LEVEL=shell_tester VARIANT=rev4 in the release run of 82e5d61, without its supply straps](doc/images/shell_tester_rev4_routed.png)
 
-## The 1.6 GHz grade (fourth bases, release 4.0 not yet cut)
+## Release 4.0: the 1.6 GHz grade
 
-The fourth bases of both levels (`VARIANT=rev4`, run records 24 to 26) are
-a speed grade of release 3.0's function at 625 ps (1.6 GHz) at SS, with
-release 1.0's outline, pins and pin order at both levels and the third
-base's spare modules at the top. The tile is synthesized again aimed at
-625 ps; the functional constraints take the period from `CORE_PERIOD_PS`
-(`flow/constraints/*_func_grade.sdc`, `flow/grade.mk`), and the 1.47 GHz
-constraints stay as they were. The period goal of 625 ps is met at both
-levels: no relaxed period was needed.
+Release 4.0 is commit 82e5d61. Both levels are fourth bases
+(`VARIANT=rev4`, run records 24 to 27): the tile synthesized again at
+625 ps, the top synthesized from ECO 1's patched copy as in release 3.0,
+both laid out in release 1.0's outline with its pins held. The functional
+constraints take the period from `CORE_PERIOD_PS`
+(`flow/constraints/*_func_grade.sdc`, `flow/grade.mk`); the 1.47 GHz
+constraints stay as they were. `make signoff SIGNOFF_SET=4.0
+SIGNOFF_FLAGS=--release`, run once from a clean checkout of that commit
+with an empty build folder (105 minutes), gave SIGNOFF PASS under the
+release bars for `shell_tile_rev4` (29 checks) and `shell_tester_rev4` (31
+checks, both goals included: 625 ps and 339.49 mW against 351.1 mW). Every
+own check passed, flat timing of the whole hierarchy at 625 ps included,
+and `make handoff` built release 4.0's hand-off and `make picture-routed`
+drew the picture above in the same checkout (`runs/27-flat-timing.rst`,
+excerpts in `runs/signoff/`).
 
-Release 4.0 has not been cut: the clean-checkout run of `make signoff
-SIGNOFF_SET=4.0 SIGNOFF_FLAGS=--release` and `make handoff` were not run.
-The figures below are from whole sign-off runs with `--record` on the
-working tree at commit c2efb50's settings and scripts (the later commits
-before fa765a7 change docs, pending rows and CI only): `shell_tile_rev4`
-SIGNOFF PASS, 28 checks, and `shell_tester_rev4` SIGNOFF PASS, 30 checks,
-goals included (record 26). They ran on layouts built in the working tree,
-not from a clean checkout; the tile's final DEF was rebuilt identically
-from its committed settings.
+The grades side by side, each from its release run (release 3.0: run
+record 23, commit 2ce23c0; release 4.0: run record 27, commit 82e5d61):
 
-| | Release 3.0 (1.47 GHz) | Fourth bases (1.6 GHz) |
+| | Release 3.0 (1.47 GHz) | Release 4.0 (1.6 GHz) |
 |---|---|---|
 | Clock at SS | 680 ps | 625 ps |
-| Tile setup / hold | +11.6 / +7.8 ps | +1.2 / +0.3 ps |
-| Top setup / hold | +21.8 / +13.4 ps | +18.5 / +12.2 ps |
-| Tile view's period | 678.7 ps (1.3 ps to 680) | 619.8 ps (5.2 ps to 625) |
+| Tile setup / hold (sign-off) | +11.6 / +7.8 ps | +1.2 / +0.3 ps |
+| Top setup / hold (sign-off) | +21.8 / +13.4 ps | +16.1 / +9.9 ps |
+| Flat timing of the hierarchy, setup at SS / hold at FF | +19.5 / +8.9 ps | +6.6 / +9.9 ps |
+| Tile view's minimum period, and its margin | 678.7 ps, 1.3 ps to 680 | 619.8 ps, 5.2 ps to 625 |
+| Full-load power at TT | 312.07 mW (goal 306.0, open) | 339.49 mW (goal 351.1) |
 | Tile power | 21.20 mW | 23.59 mW |
-| Full-load power | 312.07 mW | 339.26 mW (goal 351.1 mW) |
-| Energy per pair (one pair a cycle) | 212.2 pJ | 212.0 pJ |
-| SLVT share: tile, top, whole design | 17.5%, 6.4%, 15.9% | 27.9%, 11.3%, 25.5% |
-| Tile utilization | 67.0% | 66.6% |
+| Energy per pair, one pair a cycle | 212.2 pJ | 212.2 pJ |
+| SLVT share: tile, whole design | 17.5%, 15.9% | 27.9%, 25.7% |
 | Static IR drop, tile / top | 0.36% / 1.41% | 0.45% / 1.57% |
-| Latency | 34 cycles, 23.1 ns | 34 cycles, 21.3 ns |
-| Overflow ahead of detailed routing | 383 tracks | 346 tracks |
+| Latency, acceptance to last interval | 34 cycles, 23.1 ns | 34 cycles, 21.3 ns |
+| Overflow ahead of detailed routing | 383 tracks (open) | 346 tracks (open) |
+| Tile utilization | 67.0% | 66.6% |
 
-The project's own checks of the fourth bases passed but for one: **flat
-timing of the hierarchy at 625 ps misses setup by 15.16 ps** on `fill_ready`
-and three result outputs, because the flat check counts port budgets from
-the mean arrival of all registers, the tiles' included (record 26). Open
-for the grade: that miss, the clean-checkout release run with `--release`
-and `make handoff`, and the nine-configuration `make signoff`.
+The project's flat timing of the whole hierarchy at 625 ps had missed setup
+by 15.16 ps on `fill_ready` and three result outputs (record 26). The port
+budgets count from the register nearest the mean clock arrival; read flat,
+that is a tile register 12.3 ps earlier than the top's own reference, whose
+clock path shares only the root with the top's output registers, and the
+top's own sign-off read those output paths some 45 ps better than the
+project's timer, so nothing had repaired them. The top's routed repair now
+times its outputs' setup from the flat reference's arrival, with no credit
+for shared clock path (`flow/common/output_reference.tcl`). Flat timing
+passes at both corners in both modes (run record 27).
+
+### Open for release 4.0
+
+- Older releases at this commit: `make signoff SIGNOFF_SET=all` from an
+  empty build folder has not run at release 4.0's commit. A build without
+  sign-off at a commit with the same scripts built every older layout, and
+  release 3.0's layouts came out byte for byte as at release 3.0's own
+  commit (run record 27); the older sets' sign-off runs are still to run.
+- The tile's flow report reads -1.6 ps in functional mode at SS, on real
+  input paths into the frame engine's multiplier registers, where sign-off
+  reads +1.2 ps (`signoff/pending`). A routed repair that reads +1.5 ps
+  stands as the trial `rev4_repick`; its views moved the top's placement
+  and clock tree, so release 4.0 keeps the tile of record 26.
+- The tile keeps little margin at sign-off: +1.2 ps setup and +0.3 ps hold
+  (the scan inputs, whose setup and hold lie 6 ps apart at 625 ps).
+- The output repair cost the top's inputs some slack: the fill inputs, the
+  top's worst paths in sign-off's reading, went from +18.5 to +16.1 ps, the
+  scan inputs lost 3.3 ps flat and the scan outputs 5.6 ps.
+- `OUTPUT_REFERENCE_PS` (423 ps) is read off the present clock trees of
+  both levels; a change of either tree needs it derived again with `make
+  port-paths`. The trial tile alone moved the top's insertion delay by
+  50 ps.
+- The top's global route ends 346 tracks over the adjusted capacity ahead
+  of detailed routing, every edge within its raw capacity
+  (`signoff/pending`).
+- The record of `shell_tester_rev4` in `runs/signoff.csv` comes from two
+  runs on the same layout: a whole run, whose power, drop and levels checks
+  stopped because the tile's whole run was not yet there, and a run of
+  those checks after it (run record 27). The release run compared its
+  figures with that record.
+- Release 3.0's power goal stays missed (below).
 
 CI lays out only the fourth bases (with release 1.0's layouts that they
 hold to, unchecked); `make signoff` rebuilds the older bases (each
-release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`). CI passed on a
-clean checkout of db60e86 with an empty HOME in 22 min 34 s on eight cores
-(0 to 7) that nothing else used; the commits after it change docs only.
+release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`). FIXME_CI
 
 ## Release 3.0: targets and results
 
@@ -81,7 +119,11 @@ bars for `shell_tile_rev3` (28 checks) and SIGNOFF OPEN for
 passed (30 checks). The top's run takes the same checks without the
 release flag, because a release run allows nothing open. Every frozen check
 and every own check passed, and `make handoff` built release 3.0's hand-off
-in the same checkout (`runs/23-release-3.0.rst`).
+in the same checkout (`runs/23-release-3.0.rst`). At release 4.0's
+commit its layouts rebuild byte for byte; its sign-off there is still to
+run (run record 27).
+
+![Routed top level of release 3.0, drawn by make picture-routed LEVEL=shell_tester VARIANT=rev3 in the release run of 2ce23c0, without its supply straps](doc/images/shell_tester_rev3_routed.png)
 
 **The power goal is not met.** The whole macro draws 312.07 mW at full
 load against the goal of 306.0 mW: 3.3% below release 2.0's 322.74 mW in
@@ -290,6 +332,12 @@ rebuilds and signs off release 1.0's tile and top and release 1.1's ECO'd
 top, with the figures recorded for them, and `make handoff HANDOFF_RELEASE=1.1`
 hands off release 1.1 (`HANDOFF_RELEASE=1.0` release 1.0).
 
+At release 4.0's commit, releases 1.0 to 3.0 were rebuilt without sign-off:
+every layout of `make signoff SIGNOFF_SET=all` built, and the final DEFs of
+release 1.0's tile and of both third bases are byte for byte those built at
+release 3.0's commit (run record 27); release 2.0's layouts were not
+compared. Their sign-off runs at that commit are still to run.
+
 ### RTL freeze and ECOs
 
 The RTL was frozen at commit b1d8831, and `rtl/` is release 1.0's and
@@ -327,7 +375,8 @@ inputs and a small layout. The older bases are laid out and judged by
 |---|---|
 | `make gds LEVEL=shell_tile` | synthesis to GDS of the tile (`LEVEL=shell_tester` for the top) |
 | `make views LEVEL=shell_tile` | the tile's LEF and its Liberty at SS, TT and FF, each from a session of its own |
-| `make timing LEVEL=... REPORT_STAGE=6_final` | timing of a saved stage, failing endpoints split by unit |
+| `make timing LEVEL=... REPORT_STAGE=6_final` | timing of a saved stage, each mode with its own constraints at each corner in a session of its own, as sign-off times them, the worst figures first and failing endpoints split by unit |
+| `make port-paths LEVEL=shell_tester VARIANT=rev4` | after sign-off: the worst ports of each budget class and the ports named in `PORT_PATHS_NAMED`, read flat and alone, with their registers' clock arrival against the means, branch, clock to output, load, distance, repeaters, layers and sign-off's slack, in `build/checks/rev4/shell_tester/port_paths.tsv`; it judges nothing |
 | `make checks LEVEL=...` | the project's own checks (scan shift, reset states, flat timing, figures, power ratios) |
 | `make equiv LEVEL=...` | equivalence of the last netlist with the RTL |
 | `make bench-lanes` | the testbench's eleven tests on the RTL at L = 8, 4 and 2 (`BENCH_LANES`), with its clock-gate checks (`BENCH_DEFINES`) and known misses (`BENCH_KNOWN_MISSES`) |
