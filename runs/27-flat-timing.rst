@@ -291,7 +291,17 @@ their own checks are in ``runs/signoff/shell_tile_rev4.txt`` and
 cycle is 212.2 pJ (339.49 mW times 0.625 ns), the latency 34 cycles,
 21.25 ns.
 
-FIXME_CI
+CI
+--
+
+``.ci/run`` passed on a clean checkout of 82e5d61 with an empty HOME and an
+empty build folder in 2,778 s (46 min 18 s), pinned to cores 0 to 7
+(``THREADS=8 CPUS=0-7 SIGNOFF_JOBS=8``) with nothing else on them, over
+its 30-minute aim; record 26's run at db60e86 took 22 min 34 s. From the
+folders' times, the function steps took about 13 minutes, the layout of
+the fourth bases with their timing reports about 13 and the early sign-off
+runs, the checks and the ECO tests about 20. The split of the added time
+was not measured further.
 
 Not run
 -------

@@ -99,11 +99,17 @@ passes at both corners in both modes (run record 27).
   stopped because the tile's whole run was not yet there, and a run of
   those checks after it (run record 27). The release run compared its
   figures with that record.
+- CI took 46 min 18 s at 82e5d61, over its 30-minute aim (below).
 - Release 3.0's power goal stays missed (below).
 
 CI lays out only the fourth bases (with release 1.0's layouts that they
 hold to, unchecked); `make signoff` rebuilds the older bases (each
-release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`). FIXME_CI
+release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`). CI passed on a clean checkout of
+82e5d61 with an empty HOME in 2,778 s (46 min 18 s) on eight pinned cores
+(0 to 7) that nothing else used, **over its 30-minute aim** (at db60e86 it
+took 22 min 34 s); the commits after it change docs only. Where the added
+time goes has not been measured: the flow's timing report now runs four
+sessions a level in place of one, which accounts for a few minutes at most.
 
 ## Release 3.0: targets and results
 
