@@ -5,7 +5,7 @@ CI_OUT := build/signoff
 CI_LEVELS := shell_tile shell_tester
 placed_def = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)/3_place.def
 
-.PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests
+.PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests check-flow-results-cases
 
 ci: ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests
 	@echo "ci: every step passed"
@@ -44,12 +44,24 @@ ci-flow:
 	$(MAKE) --no-print-directory timing LEVEL=shell_tester VARIANT=rev4 REPORT_STAGE=6_final
 	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) --variant rev4 &&) true
 
+# The flow check on hand-written reports: a listed row's figure bounds the routed value, and a row without a figure
+# fails
+FLOW_CASES = tests/cases/flow_results
+check-flow-results-cases:
+	@echo "check-flow-results-cases: figures within the listed ones pass"
+	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) --variant rev4 --build $(FLOW_CASES)/within/flow --pending $(FLOW_CASES)/pending &&) true
+	@echo "check-flow-results-cases: figures worse than the listed ones fail"
+	$(foreach level,$(CI_LEVELS),! python3 scripts/check_flow_results.py --level $(level) --variant rev4 --build $(FLOW_CASES)/worse/flow --pending $(FLOW_CASES)/pending &&) true
+	@echo "check-flow-results-cases: a listed row without a figure fails"
+	! python3 scripts/check_flow_results.py --level shell_tile --variant rev4 --build $(FLOW_CASES)/within/flow --pending $(FLOW_CASES)/pending_unparsed
+	@echo "check-flow-results-cases: every case gave its outcome"
+
 # Constraints and taps of each placed level
 ci-early:
 	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level)_rev4.toml --early $(call placed_def,$(level),rev4) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_rev4_early &&) true
 
 # Supply feed points, the grade's period, floorplan and scan targets, and equivalence of the last netlists
-ci-checks: check-supply-points check-supply-points-eco
+ci-checks: check-supply-points check-supply-points-eco check-flow-results-cases
 	python3 scripts/check_grade_period.py signoff/shell_tile_rev4.toml signoff/shell_tester_rev4.toml
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory check-floorplan LEVEL=$(level) VARIANT=rev4 &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory equiv LEVEL=$(level) VARIANT=rev4 &&) true

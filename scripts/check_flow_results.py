@@ -7,6 +7,14 @@ import re
 import sys
 
 
+def listed_figure(key, reason):
+    # A listed miss opens with its figure, which the routed value must not be worse than
+    found = re.match(r"^(-?\d[\d,]*(?:\.\d+)?) (ps|tracks|violations)\b", reason)
+    if not found:
+        raise SystemExit(f"FAIL {key}: the listed row gives no figure ahead of its reason: {reason[:60]}")
+    return float(found.group(1).replace(",", ""))
+
+
 def read_pending(path):
     rows = {}
     if not os.path.exists(path):
@@ -123,7 +131,13 @@ def main():
         if met:
             print(f"PASS {key} {value}")
         elif key in pending:
-            print(f"OPEN {key} {value} (listed: {pending[key]})")
+            bound = listed_figure(key, pending[key])
+            within = value <= bound if figure in ("router_violations", "overflow_tracks") else value >= bound
+            if within:
+                print(f"OPEN {key} {value}, within its listed figure {bound:g} (listed: {pending[key]})")
+            else:
+                print(f"FAIL {key} {value}, worse than its listed figure {bound:g} in {args.pending}")
+                failed = True
         else:
             print(f"FAIL {key} {value}, not listed in {args.pending}")
             failed = True
