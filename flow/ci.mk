@@ -19,7 +19,7 @@ ci-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 
-# Lock, design, testbench, coverage and mutants at each level, the testbench at L = 4 and 2, and the ECO's patched
+# Lock, design, testbench, coverage and mutants at each level, the testbench at L = 4 and 2, and each ECO's patched
 # testbench on its patched RTL; lock and design of every later configuration
 ci-function:
 	signoff run signoff/shell_tester.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_function
@@ -32,10 +32,14 @@ ci-function:
 	signoff run signoff/shell_tester_rev2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_function
 	signoff run signoff/shell_tester_rev2_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_eco1_function
 	$(foreach level,$(CI_LEVELS),$(foreach rev,rev3 rev4,signoff run signoff/$(level)_$(rev).toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_$(rev)_function &&)) true
+	$(MAKE) --no-print-directory eco-sources ECO=eco2
+	signoff run signoff/shell_tester_rev4_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev4_eco2_function
+	$(MAKE) --no-print-directory bench-lanes BENCH_DESIGN=designs/shell_tester_eco2.json CHECK_SOURCE=build/eco2/src \
+		BENCH_OUT=build/bench/eco2
 
-# Full-size flow of the newest release's levels, the fourth bases, through detailed routing. They hold release 1.0's
-# outline and pins, so release 1.0's layouts of both levels are built first, without a check of their own; make
-# signoff rebuilds and judges every base.
+# Full-size flow of the newest release's levels, the fourth bases, through detailed routing, and ECO 2 on the fourth
+# base of the top. They hold release 1.0's outline and pins, so release 1.0's layouts of both levels are built first,
+# without a check of their own; make signoff rebuilds and judges every base.
 ci-flow:
 	$(MAKE) --no-print-directory views LEVEL=shell_tile
 	$(MAKE) --no-print-directory views LEVEL=shell_tile VARIANT=rev4
@@ -43,6 +47,8 @@ ci-flow:
 	$(MAKE) --no-print-directory finish LEVEL=shell_tester VARIANT=rev4
 	$(MAKE) --no-print-directory timing LEVEL=shell_tester VARIANT=rev4 REPORT_STAGE=6_final
 	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_results.py --level $(level) --variant rev4 &&) true
+	$(MAKE) --no-print-directory eco ECO=eco2 VARIANT=rev4
+	$(MAKE) --no-print-directory eco-except ECO=eco2 VARIANT=rev4
 
 # The flow check on hand-written reports: a listed row's figure bounds the routed value, and a row without a figure
 # fails

@@ -6,7 +6,9 @@ ECO_LEVEL = shell_tester
 # Start database: the released top (base) or another layout variant of it, such as rev2 with its spare cells. An
 # ECO on any other base is metal-only unless told otherwise, and is built as the variant BASE_ECO.
 ECO_BASE ?= $(VARIANT)
-ECO_MODE ?= $(if $(filter base,$(ECO_BASE)),all,metal)
+# ECO 2 copies 341 gates, far more than the spare modules hold, so it places new cells on every base
+ECO_MODE_eco2 = all
+ECO_MODE ?= $(or $(ECO_MODE_$(ECO)),$(if $(filter base,$(ECO_BASE)),all,metal))
 ECO_VARIANT = $(if $(filter base,$(ECO_BASE)),$(ECO),$(ECO_BASE)_$(ECO))
 ifeq ($(filter all metal,$(ECO_MODE)),)
 $(error ECO_MODE is all or metal, not $(ECO_MODE))
@@ -19,13 +21,17 @@ ECO_SPARE_REACH = 100
 ECO_DIFF_MODE = $(if $(filter metal,$(ECO_MODE)),--spares '$(ECO_SPARES)' --spare-reach $(ECO_SPARE_REACH))
 
 ECO_DIR = build/$(ECO_VARIANT)
-# The patched sources depend on the patches alone, so every base shares them
+# The patched sources depend on the patches alone, so every base shares them. An ECO made on the sources of an
+# earlier one (ECO_BEFORE_NAME) applies that ECO's patches first.
+ECO_BEFORE_eco2 = eco1
 ECO_SRC = build/$(ECO)/src
 ECO_STAMPS = $(ECO_DIR)/stamps
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES = $(sort $(wildcard $(foreach name,$(ECO_BEFORE_$(ECO)) $(ECO),eco/$(name)/*.patch)))
 ECO_START = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO_BASE)
 ECO_RESULTS = build/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/$(ECO_VARIANT)
-ECO_TILE_VIEWS = build/flow/shell_tile/results/asap7/shell_tile/base/views
+# The tile that the start database places, and the start's own synthesis
+ECO_TILE_VIEWS = build/flow/shell_tile/results/asap7/shell_tile/$(BLOCK_VARIANT)/views
+ECO_START_SYNTH = build/flow/$(ECO_LEVEL)/synth$(SYNTH_SUFFIX)
 ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
 # Cell views for the comparison: the slow corner's functions and the macros' pins
@@ -34,7 +40,7 @@ ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 ECO_LEFS = $(foreach name,fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
 	$(ECO_TILE_VIEWS)/shell_tile.lef
 
-.PHONY: eco eco-sources eco-stages eco-synth eco-diff eco-apply eco-finish eco-gds eco-views
+.PHONY: eco eco-sources eco-stages eco-synth eco-diff eco-apply eco-finish eco-gds eco-views eco-except
 
 # Build the start database, then the ECO on it
 eco:
@@ -59,13 +65,13 @@ eco-sources:
 
 # Synthesize the patched RTL with the release's script and settings. The source list is the level's, so a call of
 # eco-synth, eco-diff, eco-apply or eco-finish alone needs LEVEL=shell_tester.
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(LEVEL_RTL_FILES))
 eco-synth:
 	@test "$(LEVEL)" = "$(ECO_LEVEL)" || { echo "eco-synth: run with LEVEL=$(ECO_LEVEL), or the tile's source list is taken"; exit 1; }
 	@mkdir -p $(ECO_STAMPS)
-	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_SDC SYNTH_BLACKBOXES,'$V=$($V)') > $(ECO_STAMPS)/synth.variables
+	@printf '%s\n' $(foreach V,SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_SDC SYNTH_BLACKBOXES $(SYNTH_EXTRA_VARIABLES),'$V=$($V)') > $(ECO_STAMPS)/synth.variables
 	$(STAGE) synth synth - $(ECO_DIR)/synth/netlist.v $(ECO_STAMPS)/synth.variables \
-		$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- $(MAKE) --no-print-directory do-eco-synth
+		$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA_FILES) -- $(MAKE) --no-print-directory do-eco-synth
 
 do-eco-synth: export SYNTH_DIR = $(ECO_DIR)/synth
 do-eco-synth: export SYNTH_RTL_FILES = $(ECO_RTL)
@@ -80,12 +86,12 @@ do-eco-synth:
 eco-diff: eco-synth
 	@printf '%s\n' $(foreach V,ECO_BASE ECO_MODE ECO_SPARES ECO_SPARE_REACH,'$V=$($V)') > $(ECO_STAMPS)/diff.variables
 	$(STAGE) diff synth synth $(ECO_DIR)/changes.tcl $(ECO_STAMPS)/diff.variables \
-		flow/eco/eco_diff.py $(ECO_START)/6_final.v $(ECO_START)/6_final.def build/flow/$(ECO_LEVEL)/synth/registers.tsv \
+		flow/eco/eco_diff.py $(ECO_START)/6_final.v $(ECO_START)/6_final.def $(ECO_START_SYNTH)/registers.tsv \
 		$(ECO_TILE_VIEWS)/shell_tile.lef -- $(MAKE) --no-print-directory do-eco-diff
 
 do-eco-diff:
 	python3 flow/eco/eco_diff.py --new $(ECO_DIR)/synth/netlist.v --new-registers $(ECO_DIR)/synth/registers.tsv \
-		--start $(ECO_START)/6_final.v --start-registers build/flow/$(ECO_LEVEL)/synth/registers.tsv \
+		--start $(ECO_START)/6_final.v --start-registers $(ECO_START_SYNTH)/registers.tsv \
 		--start-def $(ECO_START)/6_final.def --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
 		--inserted 'scan_in*' 'scan_out*' --prefix $(ECO) --tcl $(ECO_DIR)/changes.tcl --report $(ECO_DIR)/changes.txt \
 		$(ECO_DIFF_MODE)
@@ -124,11 +130,16 @@ eco-views: eco-gds
 	python3 flow/common/block_gds.py --gds $(ECO_RESULTS)/6_final.gds --top $(ECO_LEVEL) \
 		--out $(ECO_RESULTS)/views/$(ECO_LEVEL).gds
 
+# The removed gates that the ECO's sign-off configuration excepts from its frozen placement, against the patch list
+eco-except:
+	python3 scripts/frozen_except.py --check --changes $(ECO_DIR)/changes.tcl --config signoff/$(ECO_LEVEL)_$(ECO_VARIANT).toml
+
 # The project's own checks on the ECO'd top, with release 1.0's tile and the patched sources
+ECO_TILE_SIGNOFF = build/signoff/shell_tile$(if $(filter-out base,$(BLOCK_VARIANT)),_$(BLOCK_VARIANT))
 ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO_VARIANT) CHECK_SOURCE=$(ECO_SRC) \
-	CHECK_DESIGN=designs/$(ECO_LEVEL)_$(ECO).json CHECK_LEVEL_RESULTS=$(ECO_RESULTS) \
-	CHECK_RESULTS='build/flow/{name}/results/asap7/{name}/base;$(ECO_LEVEL)=$(ECO_RESULTS)' \
-	CHECK_SIGNOFF='build/signoff;$(ECO_LEVEL)=build/signoff/$(ECO_LEVEL)_$(ECO_VARIANT)'
+	CHECK_DESIGN=designs/$(ECO_LEVEL)_$(ECO).json CHECK_LEVEL_RESULTS=$(ECO_RESULTS) CHECK_BLOCK_VARIANT=$(BLOCK_VARIANT) \
+	CHECK_RESULTS='build/flow/{name}/results/asap7/{name}/$(BLOCK_VARIANT);$(ECO_LEVEL)=$(ECO_RESULTS)' \
+	CHECK_SIGNOFF='build/signoff;shell_tile=$(ECO_TILE_SIGNOFF);$(ECO_LEVEL)=build/signoff/$(ECO_LEVEL)_$(ECO_VARIANT)'
 
 .PHONY: eco-checks
 eco-checks:

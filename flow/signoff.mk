@@ -14,6 +14,7 @@ SIGNOFF_REV3_TOP_FLAGS ?= $(filter-out --release,$(SIGNOFF_REV3_FLAGS))
 # The fourth bases, the speed grade, take the same unless told otherwise
 SIGNOFF_REV4_TILE_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_REV4_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_REV4_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Configurations to sign off: all of them, or one release's set from a clean build (3.0: the third bases of the tile
 # and the top, with their own checks; 4.0: the fourth bases, the speed grade, with theirs)
@@ -25,7 +26,8 @@ endif
 .PHONY: signoff
 
 # Build and judge the tile, then the top that places it, then the ECO on the top's routed database, then the second
-# base of the top and ECO 1 made in metal on it, then the third bases of the tile and the top, then the fourth bases.
+# base of the top and ECO 1 made in metal on it, then the third bases of the tile and the top, then the fourth bases
+# and ECO 2 on the fourth base of the top.
 # The third and fourth bases hold release 1.0's layouts of both levels, so the sets 3.0 and 4.0 build those too,
 # without signing them off. Every step runs, and the target fails at the end if any of them failed.
 signoff:
@@ -67,6 +69,10 @@ signoff:
 	$(MAKE) --no-print-directory -k checks LEVEL=shell_tester VARIANT=rev4 || failed="$$failed shell_tester_rev4:checks"; \
 	$(MAKE) --no-print-directory check-floorplan LEVEL=shell_tester VARIANT=rev4 || failed="$$failed shell_tester_rev4:floorplan"; \
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_BASE=rev4 || failed="$$failed shell_tester_rev4:spare-reach"; \
+	$(MAKE) --no-print-directory eco ECO=eco2 VARIANT=rev4 || failed="$$failed rev4_eco2:build"; \
+	$(MAKE) --no-print-directory eco-except ECO=eco2 VARIANT=rev4 || failed="$$failed rev4_eco2:except"; \
+	signoff run signoff/shell_tester_rev4_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_REV4_ECO_FLAGS) || failed="$$failed rev4_eco2:signoff"; \
+	$(MAKE) --no-print-directory eco-checks ECO=eco2 VARIANT=rev4 || failed="$$failed rev4_eco2:checks"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration of the set $(SIGNOFF_SET) and every check passed"

@@ -4,6 +4,8 @@
 BASE_TILE_VIEWS = $(CURDIR)/build/flow/shell_tile/results/asap7/shell_tile/base/views
 
 RTL_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/shell_tile.sv
+# The same list inside a patched copy of the sources, for the ECOs
+LEVEL_RTL_FILES := $(RTL_FILES)
 FUNC_SDC = flow/constraints/shell_tester_func.sdc
 SHIFT_SDC = flow/constraints/shell_tester_shift.sdc
 
