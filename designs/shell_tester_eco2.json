@@ -74,7 +74,8 @@
       "+test=ring",
       "+test=special",
       "+test=golden",
-      "+test=arithmetic"
+      "+test=arithmetic",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -221,3 +221,59 @@ ring_reset    Pairs of level code 0 for about 1,000 cycles across each ring
               capture after each ring reset must read 2, and the second round
               writes a default of 0, which must still be taken as 3.
 ============  ================================================================
+
+ECO 2 mends the two clock-domain handshakes of the top (the interface
+description's Configuration crossing). Its bench patch
+(``eco/eco2/02-bench-crossing-handshakes.patch``, applied after ECO 1's)
+adds the run ``crossings``, whose three parts also run alone as
+``core_reset_config``, ``ring_reset_update`` and ``ring_reset_snapshot``.
+The sign-off command allows twelve runs, so ECO 2's design description
+lists the parts as one run. The bench keeps a list of every content that
+the holding registers take, each with the time from which a pair may use it
+and the time from which a pair must use it or a later one. Every pair is
+compared bit for bit with the reference model under each content that it
+may take, pairs never go back to older settings in acceptance order, and
+each part draws only slots and triangles whose results tell its four
+settings apart on every tile, so every pair shows which settings it took. A
+try fails when no pair came after its settings had to land.
+
+===================  ==========================================================
+Part                 Drives and checks
+===================  ==========================================================
+ring_reset_snapshot  A ring reset of 40 cycles in traffic, then a capture at
+                     each ``ring_clk`` edge from the second to the seventeenth
+                     after the ring's internal reset ends, and one outside
+                     resets. Edges 1 to 4 must read zero, edge 5 zero or a
+                     snapshot, and from edge 6 on the counts must equal the
+                     bench's own counts at one instant at most 16
+                     ``ring_clk`` cycles before the capture.
+core_reset_config    Core resets that meet crossings of the settings, in
+                     traffic with ``pair_valid`` high: (a) two updates while
+                     ``rst_n`` is low, swept over their spacings and the
+                     release; (b) ``rst_n`` falling 0 to 6 ring cycles after
+                     the last reset's settings landed; (c) ``rst_n`` falling
+                     1 to 1.5 ring cycles after an update's edge; (d)
+                     ``rst_n`` falling 0 to 1.5 ring cycles after the ring's
+                     internal reset ended; (e) an update soon after the
+                     internal reset ends. Every pair after the reset must use
+                     the holding registers' content at the end of the
+                     internal reset or a later update, and ``pair_ready``
+                     must rise within five ``ring_clk`` and five ``clk``
+                     cycles.
+ring_reset_update    28 ring resets falling from 2.5 ring cycles before to
+                     10.5 after an update's edge, held 1 to 12 ring cycles.
+                     Each pair takes the settings before the update or the
+                     update's, in that order, until the reset values land,
+                     and every pair later than five ``ring_clk`` and five
+                     ``clk`` cycles after the ring's internal reset ends takes
+                     the reset values.
+===================  ==========================================================
+
+On release 4.0's RTL (ECO 1's sources) ``ring_reset_snapshot`` and
+``core_reset_config`` fail at L = 8, 4 and 2, and ``ring_reset_update``
+passes: it adds the ring reset that races an update, which no run drove
+before, and catches neither fault. On ECO 2's RTL all twelve runs pass at
+L = 8, 4 and 2 (run record 28). The part ``core_reset_config`` counts an
+update as meeting a transfer under way when it comes within 10 ring cycles
+of the last transfer's start, a threshold of the bench's own. No run made
+a ring reset lose an update, which the checks allow.
