@@ -141,8 +141,13 @@ ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO_VARIANT) CHECK_SOU
 	CHECK_RESULTS='build/flow/{name}/results/asap7/{name}/$(BLOCK_VARIANT);$(ECO_LEVEL)=$(ECO_RESULTS)' \
 	CHECK_SIGNOFF='build/signoff;shell_tile=$(ECO_TILE_SIGNOFF);$(ECO_LEVEL)=build/signoff/$(ECO_LEVEL)_$(ECO_VARIANT)'
 
-.PHONY: eco-checks
+# The check variables follow the top's level settings, such as the tile variant that the base places, so they are
+# expanded in a call of the top's level
+.PHONY: eco-checks eco-checks-level
 eco-checks:
+	$(MAKE) --no-print-directory eco-checks-level LEVEL=$(ECO_LEVEL)
+
+eco-checks-level:
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
 
 # Picture of the ECO'd top, drawn as the released top's is
