@@ -211,3 +211,38 @@ F2      The grade changed how release 1.0's top finds its     medium    None nee
                                                                                                                             without sign-off, release 3.0's byte for
                                                                                                                             byte as at its own commit (record 27)
 ======  ====================================================  ========  ==================================================  ===========================================
+
+Review of ECO 2
+---------------
+
+The two faults of the crossings found in release 4.0, the gap in the bench
+that let them through, the weakness of the flow check, and the hazards of
+the mend itself, each worked through on the mended RTL.
+
+======  ====================================================  ========  ==================================================  ===========================================
+Case    Failing case                                          Severity  Fix                                                 Test or run
+======  ====================================================  ========  ==================================================  ===========================================
+C1      A core reset clears the core's side of the            high      The configuration crossing toggles a level for      Bench ``crossings`` (part
+        configuration handshake, and the core takes the                 each transfer, and the core's synchronizer and      ``core_reset_config``, ways a to d) fails
+        ring's request that stood through the reset as a                acknowledge keep running through its reset, so a    on release 4.0's RTL and passes on ECO 2's
+        new one: pairs after the reset run with settings                level that stood through it is never new. Every     at L = 8, 4 and 2 (run record 28)
+        that the ring had already replaced.                             change after the reset carries at least the
+                                                                        settings of its end.
+C2      A ring reset clears the ring's side of the snapshot   high      A ring reset holds the snapshot acknowledge high,   Bench ``crossings`` (part
+        handshake while the core holds its request, so the              so the core drops its request and offers a new      ``ring_reset_snapshot``) fails on release
+        first capture after it reads counts as old as the               snapshot only after the reset. The zero window is   4.0's RTL and passes on ECO 2's (run
+        reset was long.                                                 edges 1 to 4 (5 at most).                           record 28)
+C3      No run drove a ring reset while an update was         medium    The bench drives ring resets from 2.5 ring cycles   Bench ``crossings`` (part
+        crossing, where the two handshakes meet.                        before to 10.5 after an update's edge.              ``ring_reset_update``), in the sign-off
+                                                                                                                            bench and its mutants
+C4      An update sampled at the edge at which a transfer     medium    That transfer loads the stages' setting fields in   Bench ``crossings`` (part
+        starts would leave the transfer with the old                    place of the holding registers, so it carries the   ``core_reset_config``, way e): an update
+        settings, which a core whose reset ended just                   update.                                             taken from 2.9 clk cycles after its edge
+        before could take as the answer to its request.
+C5      With the core's side of the handshake no longer       low       The docs ask for ``ring_rst_n`` held eight ring     ``make check-reset`` on ECO 2's RTL: every
+        reset, its synchronizer starts unknown at power-up              cycles before ``rst_n`` is released at power-up,    control output known from edge 8 of the
+        until the ring's request is known.                              which the ring's reset clears.                      reset on
+C6      The flow check passed any figure on a listed row,     medium    A listed row's figure bounds the routed value, and  ``make check-flow-results-cases`` on
+        so CI would land a tile 40 ps short or a top 1,046              a row without a figure fails.                       hand-written reports, in CI (run record 29)
+        tracks over capacity.
+======  ====================================================  ========  ==================================================  ===========================================

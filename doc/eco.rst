@@ -14,12 +14,34 @@ to 2 in place of 3 (``eco/eco1``). Release 2.0 makes the same ECO in metal
 alone on the second base of the top, which carries spare cells (see
 Metal-only ECOs below).
 
+ECO 2 mends the two clock-domain handshakes of the top on release 4.0's
+fourth base (``eco/eco2``). The configuration crossing becomes a two-phase
+handshake whose core side no core reset clears, and a ring reset holds the
+snapshot handshake's acknowledge high, so that neither side takes a request
+that stood through the other side's reset as a new one (the interface
+description's Configuration crossing gives the figures). ECO 2 is made on
+ECO 1's sources, as the fourth base is, so its patched copy takes ECO 1's
+patches first. Its cones copy 341 gates, far more than the spare modules
+hold, so it places new cells on the fourth base::
+
+    make eco ECO=eco2 VARIANT=rev4
+
+The ECO's synthesis then takes the fourth base's own settings (the grade's
+period and constraints) and its own synthesis record, and the final report
+and views take the tile's fourth base. Its sign-off configuration,
+``signoff/shell_tester_rev4_eco2.toml``, keeps the fourth base's placement
+and clock tree and excepts the 163 gates that the ECO removes. That list is
+generated from the patch list by ``scripts/frozen_except.py``, and ``make
+eco-except ECO=eco2 VARIANT=rev4`` fails when the two differ.
+
 Making an ECO
 -------------
 
 An ECO lives in ``eco/NAME``. Its RTL and testbench changes are patches of
 ``rtl/`` and ``tb/`` (``patch -p1`` from the project's root, as ``git diff``
-writes them), applied in name order. The model and the test inputs can be
+writes them), applied in name order. An ECO made on the sources of an
+earlier one names it in ``flow/eco.mk`` (``ECO_BEFORE_eco2 = eco1``), and
+that ECO's patches are applied first. The model and the test inputs can be
 patched in the same way. Never edit ``rtl/`` or ``tb/`` for an ECO.
 
 =============================  ==============================================

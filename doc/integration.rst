@@ -9,11 +9,15 @@ budgets, control ring and scan chains. The ports and their behaviour are
 specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
-Release    3.0
-Commit     2ce23c0
-Layout     the third bases of the tile and the top, both built by
-           ``make signoff SIGNOFF_SET=3.0`` from a clean checkout
-           of that commit
+Release    4.0, the 1.6 GHz grade
+Commit     82e5d61
+Layout     the fourth bases of the tile and the top, both built by
+           ``make signoff SIGNOFF_SET=4.0 SIGNOFF_FLAGS=--release``
+           from a clean checkout of that commit
+Sign-off   SIGNOFF PASS at both levels in that run: the tile
+           +1.2 ps setup and +0.3 ps hold, the top +16.1 ps setup
+           and +9.9 ps hold, 339.49 mW at full load, 1.57% static
+           drop in the top (run record 27)
 =========  =======================================================
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
@@ -23,28 +27,46 @@ made as ECOs on a routed top (``doc/eco.rst``).
 Speed grades
 ------------
 
-Two grades share the same function, ports, pin shapes, outline and port
-budgets in ps. The 1.6 GHz grade is signed off on the fourth bases
-(``VARIANT=rev4``, run record 26) but not yet released: its clean-checkout
-release run and hand-off are still to run.
+Two grades share the same function, ports, pin shapes, outline and the
+budgets of the request and result ports in ps. Each is a release of its
+own, and each figure below comes from that release's run.
 
-=========  ==========  ================  ===============  ==============  =========================
-Grade      Clock (SS)  Latency           Full-load power  Energy a pair   Built by
-=========  ==========  ================  ===============  ==============  =========================
-1.47 GHz   680 ps      34 cycles, 23.1   312.07 mW        212.2 pJ        release 3.0, ``make
-                       ns                                                 signoff SIGNOFF_SET=3.0``
-1.6 GHz    625 ps      34 cycles, 21.3   339.26 mW        212.0 pJ        fourth bases, ``make
-                       ns                                                 signoff SIGNOFF_SET=4.0``
-=========  ==========  ================  ===============  ==============  =========================
+=========  ==========  ===========  ================  ===============  ==============  =========================
+Grade      Clock (SS)  Scan budget  Latency           Full-load power  Energy a pair   Built by
+=========  ==========  ===========  ================  ===============  ==============  =========================
+1.47 GHz   680 ps      34 ps        34 cycles, 23.1   312.07 mW        212.2 pJ        release 3.0 (2ce23c0),
+                                    ns                                                 ``make signoff
+                                                                                       SIGNOFF_SET=3.0``
+1.6 GHz    625 ps      31.25 ps     34 cycles, 21.3   339.49 mW        212.2 pJ        release 4.0 (82e5d61),
+                                    ns                                                 ``make signoff
+                                                                                       SIGNOFF_SET=4.0``
+=========  ==========  ===========  ================  ===============  ==============  =========================
 
+The scan budget is that of the scan ports in func mode, 5% of the period.
 The shift mode stays at 200 MHz and the ring clock at 100 MHz in both. The
 1.6 GHz grade's functional constraints take the period from
-``CORE_PERIOD_PS`` (``flow/constraints/*_func_grade.sdc``); ``make handoff``
-hands off the fourth bases with them by default once they are built, and
-``HANDOFF_RELEASE=3.0`` release 3.0.
+``CORE_PERIOD_PS`` (``flow/constraints/*_func_grade.sdc``). ``make handoff``
+hands off release 4.0 with them by default, and ``HANDOFF_RELEASE=3.0``
+release 3.0. The clock insertion delays of both are under Clocks and
+resets.
+
+Changes in release 4.0
+----------------------
+
+Release 4.0 is the 1.6 GHz grade of release 3.0's function. The tile's RTL
+is synthesized again aimed at 625 ps, the top again from ECO 1's patched
+sources, and both levels are laid out a fourth time (the fourth bases,
+``VARIANT=rev4``) in release 1.0's outline with its ports, pin shapes and
+pin order, so your floorplan, pin access and power feed need no change.
+Take again every view of both levels, and time the macro at 625 ps with the
+grade's constraints. The tile's slow view states a minimum period of
+619.8 ps, 5.2 ps inside 625 ps. The top times its outputs' setup in its
+routed repair as the flat reading of the whole macro counts it, so that the
+project's flat timing of the hierarchy passes at 625 ps (run record 27).
+The top keeps the eleven spare modules, each with a tie-high cell.
 
 Changes in release 3.0
-----------------------
+^^^^^^^^^^^^^^^^^^^^^^
 
 Release 3.0 has release 2.0's function, ECO 1 included, and draws less
 power at the same clock. Both levels are laid out a third time (the third
@@ -121,9 +143,10 @@ What you receive
 ----------------
 
 ``make handoff`` runs after ``make signoff`` has built the release's
-levels. It rebuilds nothing, and takes both levels' files from their third
-bases (``HANDOFF_RELEASE=2.0`` gives release 2.0's, ``1.1`` release 1.1's
-and ``1.0`` release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
+levels. It rebuilds nothing, and takes both levels' files from their fourth
+bases, release 4.0, with the 1.6 GHz grade's functional constraints
+(``HANDOFF_RELEASE=3.0`` gives release 3.0's third bases, ``2.0`` release
+2.0's, ``1.1`` release 1.1's and ``1.0`` release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
 writes the constraints and the pin order, and stops if any view is missing.
 The tile's views are there so that you can time the macro flat or look
 inside it. You need only the top's to place it.
@@ -194,9 +217,14 @@ Clocks and resets
 =============  ==========  ==========  =========================================
 Clock          func        shift       Notes
 =============  ==========  ==========  =========================================
-clk            680 ps      5 ns        setup uncertainty 20 ps, hold 8 ps
+clk            680 ps      5 ns        setup uncertainty 20 ps, hold 8 ps;
+               (625 ps in              625 ps in release 4.0
+               1.6 GHz)
 ring_clk       10 ns       5 ns        asynchronous to clk
 =============  ==========  ==========  =========================================
+
+Traffic, the control ring and their crossing figures are specified with the
+func clocks. With the shift clocks only scan test is specified.
 
 All clock and reset pins are on the north edge:
 
@@ -214,27 +242,32 @@ ring_rst_n  M5     39.084,      a three-stage synchronizer on
 ==========  =====  ===========  ========================================
 
 The clock insertion delay, from the pin to the clock pins of the registers,
-comes from ``make check-figures`` on the layouts of release 1.0: each level
-timed with its routed parasitics and without derates, the top flat with its
-eight tiles. The tiles' own figures count from the tile's ``clk`` pin.
-Sign-off's clocks check of the same layout puts the mean arrival of the
-top's port registers at 441.1 ps at SS and 272.3 ps at FF.
+comes from ``make check-figures`` on each release's routed layouts: each
+level timed with sign-off's parasitics and without derates, the top flat
+with its eight tiles. The tiles' own figures count from the tile's ``clk``
+pin. Release 4.0's figures come from its fourth bases rebuilt from the same
+scripts (run record 28), release 1.0's from its own layouts. All figures
+are in ps.
 
-==========  ======  =======  =======  =======  ============================
-Clock       Corner  Least    Mean     Most     Registers
-==========  ======  =======  =======  =======  ============================
-clk         SS      414.4    441.1    493.5    7,729 of the top
-clk         FF      246.0    272.4    296.7
-ring_clk    SS      237.2    250.2    252.4    662 of the ring
-ring_clk    FF      137.9    150.9    153.4
-tile clk    SS      209.7    219.4    232.2    4,574 in each tile
-tile clk    FF      124.2    129.6    136.9
-==========  ======  =======  =======  =======  ============================
+==========  ======  ============================  ============================  ==================
+Clock       Corner  Release 4.0 (least, mean,     Release 1.0 (least, mean,     Registers
+                    most)                         most)
+==========  ======  ============================  ============================  ==================
+clk         SS      443.6, 467.9, 540.4           414.4, 441.1, 493.5           7,729 of the top
+clk         FF      264.2, 289.2, 323.1           246.0, 272.4, 296.7
+ring_clk    SS      239.9, 251.2, 253.3           237.2, 250.2, 252.4           662 of the ring
+ring_clk    FF      143.3, 152.6, 155.7           137.9, 150.9, 153.4
+tile clk    SS      184.1, 196.0, 203.5           209.7, 219.4, 232.2           4,574 in each tile
+tile clk    FF      114.6, 121.4, 127.2           124.2, 129.6, 136.9
+==========  ======  ============================  ============================  ==================
 
-All figures are in ps. Read flat with the tiles, every register of the
-macro sees ``clk`` between 414.4 and 493.5 ps after the pin at SS (mean
-437.4 ps over all 44,321 registers) and between 246.0 and 296.7 ps at FF
-(mean 268.2 ps).
+Read flat with the tiles, every register of release 4.0 sees ``clk``
+between 435.6 and 540.4 ps after the pin at SS (mean 456.2 ps over all
+44,321 registers) and between 264.2 and 323.1 ps at FF (mean 288.6 ps).
+For release 1.0 the same figures are 414.4 to 493.5 ps (mean 437.4 ps) and
+246.0 to 296.7 ps (mean 268.2 ps). Sign-off's clocks check puts the mean
+arrival of the top's port registers at 467.9 ps at SS and 289.1 ps at FF in
+release 4.0, and at 441.1 ps and 272.3 ps in release 1.0.
 
 Both resets are active low and synchronized inside the macro, so you can
 drive them from any domain. At power-up, hold
@@ -265,18 +298,20 @@ fill_*                 340 ps      340 ps      cache across the core
 res_* (outputs)        305 ps      305 ps      sort buffer on the east side
 ring_*                 5 ns        2.5 ns      half the ring period
 scan_in, scan_out      34 ps       2.5 ns      5% of the core period in func
-0 to 18, scan_en                               (held idle), half the tester's
-                                               period in shift
+0 to 18, scan_en       (31.25 ps               (held idle), half the tester's
+                       at 625 ps)              period in shift
 scan_in, scan_out 19   5 ns        2.5 ns      half the ring period
 =====================  ==========  ==========  ==================================
 
 Every budget counts from the mean clock arrival at the macro's registers,
-not from the clock pin. Sign-off holds every port register within 34 ps of
-that mean (22.8 ps at SS on the layout of release 1.0), so the budget is also the time that
-you have up to the port registers. An input budget of 270 ps means that the
-data may reach the pin up to 270 ps after the clock edge reaches the
-macro's registers, which at SS is the mean of 441.1 ps after it reaches
-``clk``. An output budget of 305 ps
+not from the clock pin. Sign-off holds every port register within 5% of
+the period of that mean (34 ps, and 31.25 ps in release 4.0). The farthest
+one was 21.9 ps from it at SS in release 4.0 and 22.8 ps in release 1.0,
+so the budget is also the time that you have up to the port registers. An
+input budget of 270 ps means that the data may reach the pin up to 270 ps
+after the clock edge reaches the macro's registers, which at SS is the
+mean of 467.9 ps after it reaches ``clk`` in release 4.0 (441.1 ps in
+release 1.0). An output budget of 305 ps
 is the time that your side needs after the pin, up to a register of yours
 that is clocked as late as the macro's. Balance your clock tree to the
 macro's mean insertion delay at each corner. Any difference comes off the
@@ -316,13 +351,12 @@ the settings, shift in 290 bits (the bit for stage 0 first), then raise
 each shift takes a bit in as it gives one out. Counter fields written through
 the ring are ignored. The field map is in the interface description.
 
-The settings reach the core through a request and acknowledge handshake on
-levels, and the core applies them from the next pair that it accepts. Pairs
-in flight keep their settings. The counters are 32 bits, count in the core
-domain and wrap, and a capture loads a snapshot at most 16 ``ring_clk``
-cycles old. For about three ``ring_clk`` cycles after a ring reset the
-counter fields read zero, and a capture in the first 16 ``ring_clk`` cycles
-after a core reset can still show the counts from before it.
+The settings reach the core through a handshake, and the core applies them
+from the next pair that it accepts. Pairs in flight keep their settings.
+The counters are 32 bits, count in the core domain and wrap. The interface
+description gives how soon an update lands, how old a captured snapshot can
+be around each reset, and the two faults of the crossings in releases 1.0
+to 4.0 that ECO 2 mends (Configuration crossing).
 
 Scan
 ----

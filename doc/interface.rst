@@ -8,18 +8,19 @@ path runs from an input port to an output port. The arithmetic behind the
 results is in the specification (``doc/specification.rst``).
 
 Every valid/ready port transfers on a rising edge at which both valid and
-ready are high. The result port has a valid only, because the sort buffer
+ready are high. Until then, valid may fall and the request may change. The result port has a valid only, because the sort buffer
 downstream always accepts.
 
 Speed grades
 ------------
 
 The 1.47 GHz grade (release 3.0) runs clk at 680 ps and the 1.6 GHz grade
-(the fourth bases, signed off and not yet released) at 625 ps, both at SS,
-0.63 V, 100 C. Ports, pins, latency in cycles (34) and the port budgets in
-ps are the same in both: latency is 23.1 ns at 680 ps and 21.3 ns at
-625 ps. Full-load power is 312.07 mW and 339.26 mW, 212.2 pJ and 212.0 pJ a
-pair. The integration notes give the release that builds each.
+(release 4.0) at 625 ps, both at SS, 0.63 V, 100 C. Ports, pins, latency in
+cycles (34) and the port budgets of the request and result ports in ps are
+the same in both: latency is 23.1 ns at 680 ps and 21.3 ns at 625 ps.
+Full-load power in each release run is 312.07 mW and 339.49 mW, 212.2 pJ a
+pair in both. The scan ports' functional budget is 5% of the period in each
+grade. The integration notes give the release that builds each.
 
 Top ports
 ---------
@@ -85,9 +86,12 @@ accepted in a rotation period of P cycles, where G = 8 P. A tile is
 therefore always free when a period begins, and ``pair_ready`` never waits
 for one. At L = 8 every cycle begins a rotation period.
 
+Hold ``rst_n`` low across at least two rising ``clk`` edges and
+``ring_rst_n`` across at least two rising ``ring_clk`` edges.
+
 Every ready is low from the third ``clk`` edge after ``rst_n`` falls, or the
-fourth if the first synchronizer stage resolves late. Writes accepted before
-that edge are still written. Pairs accepted before it are dropped with every
+fourth if the first synchronizer stage resolves late. Writes accepted at or
+before that edge are still written. Pairs accepted before it are dropped with every
 other pair in flight. ``res_valid`` is low from the fifth edge after
 ``rst_n`` falls (the sixth if the first stage resolves late) until new pairs
 reach the port.
@@ -97,7 +101,9 @@ if a stage resolves late), and ``ray_ready`` and ``fill_ready`` rise at the
 next edge. The cycle that begins where the internal reset ends is the first
 cycle of rotation period 0. ``pair_ready`` stays low until the configuration
 transfer from the ring has landed, which takes at most five ``ring_clk``
-cycles and five ``clk`` cycles after the internal reset ends.
+cycles and five ``clk`` cycles after the internal reset ends. Every pair
+accepted after a core reset uses the settings that the holding registers
+held when the internal reset ended, or those of a later update.
 
 At power-up, hold ``ring_rst_n`` low for at least eight ``ring_clk`` cycles
 before you release ``rst_n``. The synchronizers start in an unknown state,
@@ -144,13 +150,17 @@ that begins at W, so that no pair is accepted at W + 1. A dropped fill holds
 nothing off.
 
 A height fill accepted at edge W is written at edge Y + 1. Y is the later of
-W + 2 and A + G + 17, where A is the last edge at or before W at which a pair
-was accepted. ``pair_ready`` and ``fill_ready`` are low in the cycles that
+W + 2 and A + G + 17, where A is the last edge at or before W, since the
+core's internal reset last ended, at which a pair was accepted. ``pair_ready`` and ``fill_ready`` are low in the cycles that
 begin at W to Y - 1 and can rise again in the cycle that begins at Y. With a
 pair accepted at W itself and L = 8, the fill is written at W + 26.
+A height fill that is still waiting when the internal reset begins is
+written during the reset, and ``fill_ready`` rises with ``ray_ready`` when
+it ends.
 
-Every write accepted before the readies fall in a core reset is written. The
-memories keep their contents through either reset.
+Every write accepted at or before the edge at which the readies fall in a
+core reset is written. The memories keep their contents through either
+reset.
 
 Results
 -------
@@ -175,7 +185,8 @@ Stage 0 drives ``ring_out``. On a ``ring_clk`` edge:
 Input high         Action
 =================  ===========================================================
 ring_capture       every field is loaded: counters from their snapshot,
-                   settings from the holding registers
+                   settings from the holding registers as they were
+                   before the edge
 ring_shift         stage i takes stage i + 1, the last stage takes ring_in
 ring_update        the holding registers take the setting fields of the
                    stages as they were before the edge
@@ -183,6 +194,12 @@ ring_update        the holding registers take the setting fields of the
 
 ``ring_capture`` wins over ``ring_shift`` in the same cycle. ``ring_update``
 can come with either and uses the stages' old values.
+
+A ring reset takes hold at the fifth ``ring_clk`` edge after ``ring_rst_n``
+falls (the sixth if a stage resolves late). Commands sampled before that
+edge act as usual. From it the ring ignores its commands, and it takes them
+again from the ninth edge after ``ring_rst_n`` rises (the tenth if a stage
+resolves late).
 
 Field map
 ^^^^^^^^^
@@ -194,15 +211,21 @@ Stages                         Reset        Field
                                below)
 33:2                           0            accepted pairs
 65:34                          0            ray writes
-97:66                          0            fills written
+97:66                          0            fills to banks 0 to 9, counted
+                                            when accepted
 129:98                         0            fills dropped (reserved bank)
 161:130                        0            cycles with pair_valid high and
-                                            pair_ready low, out of reset
+                                            pair_ready low, from the cycle
+                                            that begins where the internal
+                                            reset ends
 193:162                        0            rejected pairs
 225:194                        0            non-empty intervals sent
 226 + Lt + L - 1 to 226 + Lt   all ones     lane enables of tile t, bit j for
                                             lane j (read and write)
 =============================  ===========  ================================
+
+The Reset column gives the reset values of the holding registers and
+counters. A ring reset clears every stage to 0.
 
 The default level resets to 2 from release 1.1, which ECO 1 made on the
 routed top. Release 1.0 resets it to 3.
@@ -211,23 +234,36 @@ The counters are 32 bits and wrap. They count in the core domain and are
 cleared by a core reset. All seven are snapshot in the same core cycle. The
 ring keeps a recent snapshot that is refreshed continuously, and the
 snapshot that ``ring_capture`` loads was taken at most 16 ``ring_clk``
-cycles before the capture. There are two exceptions. For about three
-``ring_clk`` cycles after a ring reset the counter fields read zero, and
-after a core reset the core waits 64 ``clk`` cycles before its first new
-snapshot, so a capture in the first 16 ``ring_clk`` cycles after a core
-reset can still show the counts from before it. Counter fields written through the ring are
-ignored on update.
+cycles before the capture. There are two exceptions. After a ring reset, a
+capture at the first to fourth ``ring_clk`` edge after the ring's internal
+reset ends reads zero in every counter field, one at the fifth edge reads
+zero or a snapshot, and every capture from the sixth edge on reads a
+snapshot at most 16 ``ring_clk`` cycles old. After a core reset the core
+waits 64 ``clk`` cycles before its first new snapshot, so a capture in the
+first 16 ``ring_clk`` cycles after a core reset can still show the counts
+from before it. Counter fields written through the ring are ignored on
+update.
 
 Configuration crossing
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The holding registers (default level and lane enables) live on ``ring_clk``.
-They reach the core as held data qualified by a request and acknowledge
-handshake on levels. The ring raises its request after each
-``ring_update`` and after its own reset, and also whenever the core raises
-its own configuration request, which the core holds from the end of a core
-reset until the data has landed. The ring keeps the data stable until the
-core's acknowledge arrives.
+They reach the core as held data qualified by a two-phase handshake. The
+ring sends a transfer by toggling its request level, and keeps the data
+stable until the core's acknowledge level has followed it. The ring sends
+after each ``ring_update``, after its own reset, and while the core holds
+its own configuration request, which the core raises at the end of a core
+reset and holds until a transfer has landed. An update that is sampled at
+the edge at which a transfer starts travels with that transfer. Neither
+reset cuts the handshake, so a level that stood through a reset is never
+taken as a new transfer.
+
+An update is used by every pair accepted later than one ``ring_clk`` cycle
+and five ``clk`` cycles after the ``ring_clk`` edge that samples
+``ring_update``. When it meets a transfer already under way, it is used
+from three ``ring_clk`` cycles and five ``clk`` cycles after that edge. A
+pair accepted earlier uses either the earlier settings or the update's, and
+once a pair has used the new settings every later pair does.
 
 After a ring reset, the reset values (default level 2 and every lane
 enabled) land in the core at most five ``ring_clk`` cycles and five ``clk``
@@ -235,8 +271,21 @@ cycles after the ring's internal reset ends, at the eighth ``ring_clk`` edge
 after ``ring_rst_n`` rises (the ninth if a stage resolves late). The core
 applies them from the first pair that it accepts after they land. A pair
 accepted before the ring's internal reset ends keeps the earlier settings,
-and so does every pair in flight. Counter snapshots cross back from the core in the
-same manner.
+and so does every pair in flight. An update that is still crossing when the
+ring reset takes hold may land before the reset values do.
+
+Counter snapshots cross back from the core in a four-phase handshake on
+levels. A ring reset holds the ring's acknowledge high, so that the core
+drops a request that it raised before the reset and offers a new snapshot
+once the reset has ended.
+
+Releases 1.0 to 4.0 have the crossing of the configuration as a four-phase
+handshake whose core side the core reset clears, and the snapshot handshake
+without the held acknowledge. In them a request that stood through one
+side's reset is taken as a new one: after a core reset, pairs can take
+settings that the ring had already replaced, and after a ring reset a
+capture can read counts as old as the ring reset is long. ECO 2
+(``eco/eco2``, ``doc/eco.rst``) mends both on release 4.0's top.
 
 Tile ports
 ----------

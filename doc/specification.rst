@@ -396,6 +396,10 @@ clk        680 ps     5 ns       everything but the control ring
 ring_clk   10 ns      5 ns       control ring, asynchronous to clk
 =========  =========  =========  ==========================================
 
+The 1.6 GHz grade runs ``clk`` at 625 ps in func mode. Traffic, the control
+ring and their crossing figures are specified with the func clocks. With
+the shift clocks only scan test is specified.
+
 Each domain has its own active-low reset input (``rst_n``, ``ring_rst_n``)
 taken through a three-stage synchronizer. Every control register
 (valids, counters, state) resets synchronously. Datapath registers have no
@@ -412,8 +416,13 @@ A core reset alone:
 * keeps the contents of every memory;
 * keeps ``pair_ready`` low until the configuration has been transferred
   again from the ring's holding registers. The core asks for the transfer
-  with a request level that it holds until the ring acknowledges it, so
-  neither the length of the reset nor any earlier transfer matters.
+  with a request level that it holds until a transfer has landed, and every
+  pair accepted after the reset uses the settings that the holding
+  registers held when the internal reset ended, or those of a later update.
+  The core's side of the crossing keeps running through its reset, so
+  neither the length of the reset nor any earlier transfer matters
+  (releases 1.0 to 4.0 clear it, see the interface description's
+  Configuration crossing).
 
 A ring reset alone:
 
@@ -421,7 +430,9 @@ A ring reset alone:
   default level 2) and clears the ring's shift stages (release 1.0 resets
   the default level to 3);
 * then transfers the holding registers to the core, which applies them from
-  the next pair that it accepts. Pairs in flight keep their settings.
+  the next pair that it accepts. Pairs in flight keep their settings;
+* keeps the snapshot handshake acknowledged until it ends, so that the first
+  capture that reads counts after it reads a new snapshot.
 
 Clock gating
 ^^^^^^^^^^^^

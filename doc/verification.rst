@@ -126,11 +126,13 @@ Level       All modules     Control logic
 ==========  ==============  ==============
 tile        27 of 30        17 of 20
 top         28 of 30        19 of 20
+top, ECO 2  27 of 30        18 of 20
 ==========  ==============  ==============
 
 Each survivor below was applied to a copy of the RTL, to every instance of
-its module, and survived all eleven runs. None of them changes an output
-port in any cycle, so no test at the ports can catch it.
+its module, and survived all eleven runs (ECO 2's survivor all twelve of
+its bench). None of them changes an output port in any cycle, so no test at
+the ports can catch it.
 
 =====  =====================================  =========================================
 Level  Survivor                               Reason
@@ -163,6 +165,15 @@ top    ``height_schedule.sv:89``, a tile's    The tile's present banks are read 
                                               takes heights only on its own beats, and
                                               a fill wins over a read of its bank, so
                                               only power changes.
+ECO 2  ``control_ring.sv:130``, the core's    The ring starts a transfer straight from
+       request left out of the pending flag   the core's synchronized request, which the
+                                              core holds until a transfer has landed,
+                                              so the flag's copy of it only adds a
+                                              transfer of the same settings after the
+                                              request falls. Without it an update can
+                                              only land sooner. It survived all twelve
+                                              runs at L = 8, 4 and 2 with the clock
+                                              gate checks built.
 =====  =====================================  =========================================
 
 The clock gate checks catch the four survivors that hold a gate open. Each

@@ -93,6 +93,10 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 27-flat-timing            top rev4      sign-off     +16.1   0       +9.9    346       0     6,756
 27-flat-timing            tile rev4     release      +1.2    0       +0.3    0         0     5,149
 27-flat-timing            top rev4      release      +16.1   0       +9.9    346       0     6,756
+28-crossing-handshakes    tile rev4     sign-off     +1.2    0       +0.3    0         0     5,149
+28-crossing-handshakes    top eco2      ECO routed   +3.1            +10.2             0
+28-crossing-handshakes    top eco2      sign-off     +16.1   0       +9.9              0     6,768
+28-crossing-handshakes    flat eco2     own          +6.6            +9.9
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -169,3 +173,11 @@ in functional mode, hold at FF), on sign-off's parasitics; the sign-off
 command's slack check of the trial tile ``rev4_repick``; the top's record
 runs on the working tree; and the release run of 4.0 from a clean checkout
 of 82e5d61.
+
+The rows of record 28 are the tile's fourth base rebuilt in a build folder
+that started empty and signed off again, ECO 2 on the fourth base of the top (the
+ECO script's own timer after its incremental route, then the sign-off
+command's whole run on commit 94b1400) and the project's flat timing of the
+ECO'd hierarchy. ECO 2 routes only the nets it touches, so it has no global
+route of its own. Record 29 ran no layout: it is the flow check on
+hand-written reports.

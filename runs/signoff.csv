@@ -125,6 +125,27 @@ shell_tester_rev4,setup_slack_ns,0.016102
 shell_tester_rev4,synth_cells,23026
 shell_tester_rev4,timed_endpoints,56964
 shell_tester_rev4,wire_length_um,1.41909e+06
+shell_tester_rev4_eco2,bench_cycles,8250
+shell_tester_rev4_eco2,bench_lanes,8
+shell_tester_rev4_eco2,bench_latency_cycles,34
+shell_tester_rev4_eco2,bench_pairs_per_kcycle,1000
+shell_tester_rev4_eco2,bench_window_end_ns,5475
+shell_tester_rev4_eco2,bench_window_start_ns,4795
+shell_tester_rev4_eco2,cell_area_um2,6768.47
+shell_tester_rev4_eco2,core_area_um2,143844
+shell_tester_rev4_eco2,die_area_um2,147209
+shell_tester_rev4_eco2,excepted_endpoints,2494
+shell_tester_rev4_eco2,exceptions,13
+shell_tester_rev4_eco2,hold_slack_ns,0.009934
+shell_tester_rev4_eco2,latency_over_beats,26
+shell_tester_rev4_eco2,max_delays_ns,5.625
+shell_tester_rev4_eco2,pair_rate,1000
+shell_tester_rev4_eco2,period_ns,0.625
+shell_tester_rev4_eco2,power_mw,339.495
+shell_tester_rev4_eco2,setup_slack_ns,0.016102
+shell_tester_rev4_eco2,synth_cells,22959
+shell_tester_rev4_eco2,timed_endpoints,56964
+shell_tester_rev4_eco2,wire_length_um,1.41977e+06
 shell_tile,bench_cycles,8250
 shell_tile,bench_lanes,8
 shell_tile,bench_latency_cycles,34

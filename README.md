@@ -111,6 +111,36 @@ took 22 min 34 s); the commits after it change docs only. Where the added
 time goes has not been measured: the flow's timing report now runs four
 sessions a level in place of one, which accounts for a few minutes at most.
 
+## ECO 2: the crossing handshakes
+
+Releases 1.0 to 4.0 carry two faults with one cause: each side of the
+configuration handshake (ring to core) and of the snapshot handshake (core
+to ring) cleared its half on its own reset and then took the other side's
+request, which had stood through that reset, as a new one. After a core
+reset, pairs could run for about 80 cycles with settings that the ring had
+already replaced; after a ring reset, a capture could read counts as old as
+the reset was long. ECO 2 (`eco/eco2`, `doc/eco.rst`) mends both on release
+4.0's routed top: the configuration crossing becomes a two-phase handshake
+whose core side no reset cuts, and a ring reset holds the snapshot
+acknowledge high (the interface description's Configuration crossing gives
+the figures). Its bench run `crossings` fails on release 4.0's RTL and
+passes on ECO 2's at L = 8, 4 and 2. The ECO copies 341 gates, removes 163
+and routes 643 nets on the fourth base of the top (`make eco ECO=eco2
+VARIANT=rev4`), with no start cell moved (run record 28).
+
+`signoff run signoff/shell_tester_rev4_eco2.toml --record` gave SIGNOFF
+PASS (30 checks) with the locked limits of the fourth base's top after its
+second functional ECO: +16.1 ps setup and +9.9 ps hold at 625 ps, 339.50 mW
+against the goal of 351.1, 348 cells added, 163 removed, 0 moved, and every
+own check passed, flat timing of the hierarchy included (+6.64 ps setup at
+SS, +9.94 ps hold at FF). The run was made on commit 94b1400, not from a
+clean checkout (excerpt in `runs/signoff/shell_tester_rev4_eco2.txt`).
+`make signoff SIGNOFF_SET=4.0` builds and signs it off after the fourth
+bases.
+
+ECO 2 is not a release: `make handoff` still hands off release 4.0, whose
+top has the faults.
+
 ## Release 3.0: targets and results
 
 Release 3.0 is commit 2ce23c0. Both levels are third bases
@@ -368,13 +398,16 @@ clock-gate checks at L = 8, 4 and 2, ECO 1's patched testbench (the sign-off
 command's lock, design and bench checks of its configuration, and every L),
 the lock, design and bench checks of the second base's and its ECO's
 configurations and the lock and design checks of the third and fourth
-bases', the layout flow at full size through detailed routing of the
-fourth bases alone (the newest levels), the early sign-off checks on each
-placed fourth base, the check that the grade's period agrees between make
-and sign-off, the floorplan checks (the top with its spares and ties
-placed), the equivalence of each fourth base's netlist with the RTL (the
-top with ECO 1's patched copy), and the metal-only ECO's tests on small
-inputs and a small layout. The older bases are laid out and judged by
+bases', ECO 2's patched testbench (lock, design and bench of its
+configuration, and every L), the layout flow at full size through detailed
+routing of the fourth bases alone (the newest levels) and ECO 2 on the
+fourth base of the top with its list of removed gates checked against its
+sign-off configuration, the flow check's hand-written cases, the early
+sign-off checks on each placed fourth base, the check that the grade's
+period agrees between make and sign-off, the floorplan checks (the top with
+its spares and ties placed), the equivalence of each fourth base's netlist
+with the RTL (the top with ECO 1's patched copy), and the metal-only ECO's
+tests on small inputs and a small layout. The older bases are laid out and judged by
 `make signoff`. Other targets:
 
 | Target | What it does |
@@ -389,6 +422,8 @@ inputs and a small layout. The older bases are laid out and judged by
 | `make gds LEVEL=shell_tester VARIANT=rev2` | the second base of the top, from release 1.0's synthesis, with its pins held and its spares placed |
 | `make register-timing LEVEL=shell_tile` | the tile's slack alone, with its margin between registers beside the port paths |
 | `make eco ECO=eco1` | the released top, then the ECO on its routed database: patched sources in `build/eco1/src`, synthesis, comparison, layout script, final report, GDS and views |
+| `make eco ECO=eco2 VARIANT=rev4` | ECO 2 on the fourth base of the top, from ECO 1's sources with ECO 2's patches, placing new cells (`ECO_MODE_eco2 = all`), as variant `rev4_eco2`; `make eco-except ECO=eco2 VARIANT=rev4` checks its sign-off configuration's removed gates against the patch list |
+| `make check-flow-results-cases` | the routed-flow check on hand-written reports: figures within a listed row's figure pass, worse ones and a row without a figure fail |
 | `make eco ECO=eco1 ECO_BASE=rev2` | the same ECO in metal on the second base (`ECO_MODE=metal`, the default on a base other than release 1.0's), as variant `rev2_eco1` |
 | `make spare-reach` | for each unit of the second base, the share of its registers with a free spare of each type within the ECO's reach (`SPARE_REACH_BASE`, by default `rev2`), in `build/checks/rev2/spare_reach.tsv` |
 | `make eco-tests` | the metal-only ECO's refusals and its apply script's hold and setup handling, on small hand-written inputs and a small layout routed in seconds (`runs/17-eco-mode-tests.rst`) |
@@ -399,7 +434,7 @@ inputs and a small layout. The older bases are laid out and judged by
 | `make gds LEVEL=... VARIANT=rev3` | the third base of the tile (from release 1.0's synthesis) or of the top (from ECO 1's patched copy, around the tile's third base, with release 1.0's pins held and spares with tie-high cells placed) |
 | `make power-breakdown LEVEL=...` | power of one sign-off run by class, threshold and unit, in `build/power/LEVEL` (`POWER_RELEASE=3.0` for the third bases' runs; `make power-breakdown-tests` shows it stop on bad inputs) |
 | `make gds LEVEL=... VARIANT=rev4` | the fourth base, the 1.6 GHz grade, of the tile or of the top; `CORE_PERIOD_PS` sets another period for a trial |
-| `make signoff SIGNOFF_SET=4.0` | the grade's set from a clean build: release 1.0's layouts, then the fourth bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV4_TILE_FLAGS`, `SIGNOFF_REV4_TOP_FLAGS`) |
+| `make signoff SIGNOFF_SET=4.0` | the grade's set from a clean build: release 1.0's layouts, then the fourth bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach, then ECO 2 on the top with its sign-off run and own checks (`SIGNOFF_REV4_TILE_FLAGS`, `SIGNOFF_REV4_TOP_FLAGS`, `SIGNOFF_REV4_ECO_FLAGS`) |
 | `make signoff SIGNOFF_SET=3.0` | release 3.0's set from a clean build: release 1.0's layouts, which the third bases hold to, then the third bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV3_FLAGS`; the top takes them without `--release`, `SIGNOFF_REV3_TOP_FLAGS`) |
 | `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, and the third bases, each with its own sign-off and checks (`SIGNOFF_SET=all`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
 
