@@ -22,7 +22,11 @@ Sign-off   SIGNOFF PASS at both levels in that run: the tile
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
 levels, and ``rtl/`` is release 1.0's. Changes to the released design are
-made as ECOs on a routed top (``doc/eco.rst``).
+made as ECOs on a routed top (``doc/eco.rst``). ECO 2 mends two faults of
+the clock-domain crossings that releases 1.0 to 4.0 share (the interface
+description's Configuration crossing) on release 4.0's top, and is signed
+off as ``shell_tester_rev4_eco2`` (run record 28). It is not a release, and
+``make handoff`` does not take it.
 
 Speed grades
 ------------
