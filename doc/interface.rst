@@ -260,8 +260,10 @@ taken as a new transfer.
 
 An update is used by every pair accepted later than one ``ring_clk`` cycle
 and five ``clk`` cycles after the ``ring_clk`` edge that samples
-``ring_update``. When it meets a transfer already under way, it is used
-from three ``ring_clk`` cycles and five ``clk`` cycles after that edge. A
+``ring_update``. When it meets a transfer already under way (one that the
+ring started at an earlier edge and whose acknowledge has not yet come
+back), it is used from three ``ring_clk`` cycles and five ``clk`` cycles
+after that edge. A
 pair accepted earlier uses either the earlier settings or the update's, and
 once a pair has used the new settings every later pair does.
 
