@@ -5,10 +5,22 @@ CI_OUT := build/signoff
 CI_LEVELS := shell_tile shell_tester
 placed_def = build/flow/$(1)/results/asap7/$(1)/$(or $(2),base)/3_place.def
 
-.PHONY: ci ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests check-flow-results-cases
+.PHONY: ci ci-tools ci-model ci-function ci-layout ci-flow ci-early ci-checks ci-eco-tests check-flow-results-cases
 
-ci: ci-tools ci-model ci-function ci-flow ci-early ci-checks ci-eco-tests
+# The function checks and the layout steps run side by side, because the sign-off command's mutant runs and the
+# flow's single-threaded steps each leave most of the cores idle. The ECOs' patched sources are made first, so that
+# the two sides later find them unchanged.
+ci: ci-tools ci-model
+	$(MAKE) --no-print-directory eco-sources ECO=eco1
+	$(MAKE) --no-print-directory eco-sources ECO=eco2
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout
 	@echo "ci: every step passed"
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory ci-eco-tests
 
 # Check that every command the steps call is installed
 ci-tools:

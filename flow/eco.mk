@@ -49,19 +49,20 @@ eco:
 	$(MAKE) --no-print-directory eco-views LEVEL=$(ECO_LEVEL)
 
 # Copy the released sources and apply the ECO's patches to the copy, in name order
-# The copy is made beside the folder and synced into it by content, so that a run that reads the folder meanwhile
-# never finds it empty
+# The copy is made beside the folder, in a folder of this make's own so that two calls side by side never share it,
+# and synced into it by content, so that a run that reads the folder meanwhile never finds it empty
+ECO_SRC_NEW := $(ECO_SRC).new.$(shell echo $$$$)
 eco-sources:
 	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: eco/$(ECO) holds no patch"; exit 1; }
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC).new/
+	rm -rf $(ECO_SRC_NEW)
+	mkdir -p $(ECO_SRC_NEW) $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC_NEW)/
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco-sources: applying $$patch"; \
-		patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC_NEW) < $$patch || exit 1; \
 	done
-	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
+	rsync -rc --delete $(ECO_SRC_NEW)/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC_NEW)
 
 # Synthesize the patched RTL with the release's script and settings. The source list is the level's, so a call of
 # eco-synth, eco-diff, eco-apply or eco-finish alone needs LEVEL=shell_tester.
