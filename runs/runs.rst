@@ -180,4 +180,6 @@ ECO script's own timer after its incremental route, then the sign-off
 command's whole run on commit 94b1400) and the project's flat timing of the
 ECO'd hierarchy. ECO 2 routes only the nets it touches, so it has no global
 route of its own. Record 29 ran no layout: it is the flow check on
-hand-written reports.
+hand-written reports. Record 30 is two CI runs from clean clones, whose
+layouts of the fourth bases and of ECO 2 are those of record 28 byte for
+byte.

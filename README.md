@@ -99,17 +99,17 @@ passes at both corners in both modes (run record 27).
   stopped because the tile's whole run was not yet there, and a run of
   those checks after it (run record 27). The release run compared its
   figures with that record.
-- CI took 46 min 18 s at 82e5d61, over its 30-minute aim (below).
 - Release 3.0's power goal stays missed (below).
 
 CI lays out only the fourth bases (with release 1.0's layouts that they
-hold to, unchecked); `make signoff` rebuilds the older bases (each
-release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`). CI passed on a clean checkout of
-82e5d61 with an empty HOME in 2,778 s (46 min 18 s) on eight pinned cores
-(0 to 7) that nothing else used, **over its 30-minute aim** (at db60e86 it
-took 22 min 34 s); the commits after it change docs only. Where the added
-time goes has not been measured: the flow's timing report now runs four
-sessions a level in place of one, which accounts for a few minutes at most.
+hold to, unchecked) and ECO 2 on the top's; `make signoff` rebuilds the
+older bases (each release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`).
+CI passed on a clean checkout of 5ccf896 with an empty HOME in 1,441 s
+(24 min 1 s) on eight pinned cores (0 to 7) that nothing else used, within
+its 30-minute aim; the commits after it change docs only. Its function
+checks and its layout steps run side by side. Run one after the other, the
+same steps took 35 min 48 s at 1c0fc04 on the same cores, and every layout
+came out byte for byte the same in both runs (run record 30).
 
 ## ECO 2: the crossing handshakes
 
