@@ -384,7 +384,8 @@ configuration of its own with a `[frozen]` table (`doc/eco.rst`). A change
 inside the tile cannot be made in metal alone, because the tile has no
 spares (`doc/integration.rst`). Release 3.0 changes no RTL: its top is
 synthesized from ECO 1's patched copy (`make eco-sources ECO=eco1`) and
-proven equal to it.
+proven equal to it, and so is release 4.0's. ECO 2 is made on ECO 1's
+sources, on release 4.0's routed top, placing new cells (above).
 
 ## Building and testing
 
