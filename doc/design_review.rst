@@ -206,9 +206,10 @@ F1      Flat timing of the fourth bases missed setup at SS    high      The top'
         top's sign-off read the output paths 45 ps better
         than the project's timer, so none was repaired.
 F2      The grade changed how release 1.0's top finds its     medium    None needed where the older sets still pass; a      ``make signoff SIGNOFF_SET=all`` at the
-        tile views and what the equivalence stamp counts,               configuration that fails is fixed in the scripts    release commit from an empty build folder
-        which could break the older releases' rebuild.                  that changed.                                       (not yet run); its layouts built there
-                                                                                                                            without sign-off, release 3.0's byte for
+        tile views and what the equivalence stamp counts,               configuration that fails is fixed in the scripts    release commit from an empty build folder,
+        which could break the older releases' rebuild.                  that changed.                                       stopped after releases 1.0 and 1.1, which
+                                                                                                                            gave their records' figures (record 31);
+                                                                                                                            release 3.0's layouts built there byte for
                                                                                                                             byte as at its own commit (record 27)
 ======  ====================================================  ========  ==================================================  ===========================================
 

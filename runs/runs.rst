@@ -97,6 +97,9 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 28-crossing-handshakes    top eco2      ECO routed   +3.1            +10.2             0
 28-crossing-handshakes    top eco2      sign-off     +16.1   0       +9.9              0     6,768
 28-crossing-handshakes    flat eco2     own          +6.6            +9.9
+31-older-sets-at-4.0      shell_tile    sign-off     +6.3    0       +6.3              0     5,245
+31-older-sets-at-4.0      shell_tester  sign-off     +39.0   0       +8.7              0     7,469
+31-older-sets-at-4.0      eco1          sign-off     +39.0   0       +8.7              0     7,469
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -183,3 +186,7 @@ route of its own. Record 29 ran no layout: it is the flow check on
 hand-written reports. Record 30 is two CI runs from clean clones, whose
 layouts of the fourth bases and of ECO 2 are those of record 28 byte for
 byte.
+
+The rows of record 31 are release 1.0's and release 1.1's sign-off runs at
+release 4.0's commit 82e5d61, from a clean clone; their global routes were
+not read.

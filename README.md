@@ -72,11 +72,15 @@ passes at both corners in both modes (run record 27).
 
 ### Open for release 4.0
 
-- Older releases at this commit: `make signoff SIGNOFF_SET=all` from an
-  empty build folder has not run at release 4.0's commit. A build without
-  sign-off at a commit with the same scripts built every older layout, and
-  release 3.0's layouts came out byte for byte as at release 3.0's own
-  commit (run record 27); the older sets' sign-off runs are still to run.
+- Older releases at this commit: `make signoff SIGNOFF_SET=all
+  SIGNOFF_FLAGS=--release` from a clean clone of 82e5d61 with an empty
+  build folder ran for two hours and was stopped (run record 31). Release
+  1.0's tile and top and release 1.1's ECO'd top gave their records'
+  figures exactly and passed every check but the lock, which lacked a
+  locked file added after the release (ECO 2's limits), and the levels
+  check that reads the tile's verdict; with that file copied in, the lock
+  passes. Releases 2.0 and 3.0 were not reached; their whole run is still
+  to be made.
 - The tile's flow report reads -1.6 ps in functional mode at SS, on real
   input paths into the frame engine's multiplier registers, where sign-off
   reads +1.2 ps (`signoff/pending`). A routed repair that reads +1.5 ps
