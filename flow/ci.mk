@@ -31,18 +31,15 @@ ci-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 
-# Lock, design, testbench, coverage and mutants at each level, the testbench at L = 4 and 2, and each ECO's patched
-# testbench on its patched RTL; lock and design of every later configuration
+# Lock, design, testbench, coverage and mutants at each level, the testbench at L = 4 and 2, lock, design and
+# testbench of the second base, lock and design of the third and fourth bases, and ECO 2's patched testbench on its
+# patched RTL, which holds ECO 1's patches too. ECO 1's own configurations on release 1.0's top and on the second base
+# (releases 1.1 and 2.0), which the delivered release does not need, are left to make signoff SIGNOFF_SET=all.
 ci-function:
 	signoff run signoff/shell_tester.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_function
 	signoff run signoff/shell_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tile_function
 	$(MAKE) --no-print-directory bench-lanes
-	$(MAKE) --no-print-directory eco-sources ECO=eco1
-	signoff run signoff/shell_tester_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_eco1_function
-	$(MAKE) --no-print-directory bench-lanes BENCH_DESIGN=designs/shell_tester_eco1.json CHECK_SOURCE=build/eco1/src \
-		BENCH_OUT=build/bench/eco1
 	signoff run signoff/shell_tester_rev2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_function
-	signoff run signoff/shell_tester_rev2_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev2_eco1_function
 	$(foreach level,$(CI_LEVELS),$(foreach rev,rev3 rev4,signoff run signoff/$(level)_$(rev).toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_$(level)_$(rev)_function &&)) true
 	$(MAKE) --no-print-directory eco-sources ECO=eco2
 	signoff run signoff/shell_tester_rev4_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_shell_tester_rev4_eco2_function

@@ -4,10 +4,13 @@ HANDOFF ?= build/handoff
 HANDOFF_LEVELS := shell_tile shell_tester
 HANDOFF_CORNERS ?= SS FF TT
 
-# Release 4.0: the fourth bases of the tile and of the top, the speed grade, with its functional constraints at the
-# grade's period. HANDOFF_RELEASE=3.0 hands off the third bases, 2.0 release 1.0's tile with the second base of the
-# top after ECO 1 in metal, 1.1 release 1.0's tile and top after ECO 1, and 1.0 both levels as released.
-HANDOFF_RELEASE ?= 4.0
+# Release 4.1: the fourth base of the tile and the fourth base of the top after ECO 2, the speed grade, with its
+# functional constraints at the grade's period. HANDOFF_RELEASE=4.0 hands off the fourth bases as released, 3.0 the
+# third bases, 2.0 release 1.0's tile with the second base of the top after ECO 1 in metal, 1.1 release 1.0's tile
+# and top after ECO 1, and 1.0 both levels as released.
+HANDOFF_RELEASE ?= 4.1
+HANDOFF_TILE_4.1 = rev4
+HANDOFF_TOP_4.1 = rev4_eco2
 HANDOFF_TILE_4.0 = rev4
 HANDOFF_TOP_4.0 = rev4
 HANDOFF_TILE_3.0 = rev3
@@ -28,6 +31,7 @@ HANDOFF_FOLDER = $(HANDOFF)/$(LEVEL)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_LEVEL_RESULTS)/views/$(LEVEL),.gds .lef _slow.lib _fast.lib _typical.lib)
 
 # A release of a speed grade hands off the grade's functional constraints, at the period that its levels set
+HANDOFF_GRADE_4.1 = rev4
 HANDOFF_GRADE_4.0 = rev4
 HANDOFF_GRADE = $(HANDOFF_GRADE_$(HANDOFF_RELEASE))
 HANDOFF_FUNC_SDC = $(if $(HANDOFF_GRADE),flow/constraints/$(LEVEL)_func_grade.sdc,$(FUNC_SDC))
@@ -39,7 +43,7 @@ endif
 
 # Collect every level as make signoff left it. Nothing is rebuilt here, so a missing view stops the target.
 handoff: check-supply-points check-supply-points-eco
-	@test -n "$(HANDOFF_TOP)" || { echo "handoff: no release $(HANDOFF_RELEASE); take 4.0, 3.0, 2.0, 1.1 or 1.0"; exit 1; }
+	@test -n "$(HANDOFF_TOP)" || { echo "handoff: no release $(HANDOFF_RELEASE); take 4.1, 4.0, 3.0, 2.0, 1.1 or 1.0"; exit 1; }
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-level LEVEL=$(level) &&) true
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
@@ -75,4 +79,4 @@ check-supply-points:
 	python3 scripts/supply_points.py --check
 
 check-supply-points-eco:
-	$(foreach config,eco1 rev2 rev2_eco1 rev3 rev4,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true
+	$(foreach config,eco1 rev2 rev2_eco1 rev3 rev4 rev4_eco2,python3 scripts/supply_points.py --check --config signoff/shell_tester_$(config).toml &&) true
