@@ -100,6 +100,9 @@ Record                    Level         Stage        WNS     TNS     Hold    Ove
 31-older-sets-at-4.0      shell_tile    sign-off     +6.3    0       +6.3              0     5,245
 31-older-sets-at-4.0      shell_tester  sign-off     +39.0   0       +8.7              0     7,469
 31-older-sets-at-4.0      eco1          sign-off     +39.0   0       +8.7              0     7,469
+32-release-4.1            tile rev4     release      +1.2    0       +0.3    0         0     5,149
+32-release-4.1            top eco2      release      +16.1   0       +9.9              0     6,768
+32-release-4.1            flat eco2     own          +6.6            +9.9
 ========================  ============  ===========  ======  ======  ======  ========  ====  ======
 
 The tile's first routed figure of -82.4 ps came from a report without
@@ -190,3 +193,8 @@ byte.
 The rows of record 31 are release 1.0's and release 1.1's sign-off runs at
 release 4.0's commit 82e5d61, from a clean clone; their global routes were
 not read.
+
+The rows of record 32 are the release run of 4.1 from a clean clone of
+a13ebae: the sign-off command's slack of the tile's fourth base and of the
+top after ECO 2, and the project's flat timing of that hierarchy. ECO 2
+keeps release 4.0's global route (346 tracks, record 27).
