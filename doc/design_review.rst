@@ -246,4 +246,8 @@ C5      With the core's side of the handshake no longer       low       The docs
 C6      The flow check passed any figure on a listed row,     medium    A listed row's figure bounds the routed value, and  ``make check-flow-results-cases`` on
         so CI would land a tile 40 ps short or a top 1,046              a row without a figure fails.                       hand-written reports, in CI (run record 29)
         tracks over capacity.
+C7      The mended top was signed off but not handed off:     high      Release 4.1: ``make handoff`` and ``make signoff``  The release run of 4.1 from a clean
+        ``make handoff`` still took release 4.0's top,                  take the tile's fourth base and ECO 2's top by      checkout: SIGNOFF PASS at both levels, every
+        whose crossings have both faults.                               default, with ECO 2's power table; release 4.0      own check, flat timing at 625 ps and the
+                                                                        stays as ``HANDOFF_RELEASE=4.0``.                   hand-off (run record 32)
 ======  ====================================================  ========  ==================================================  ===========================================

@@ -14,8 +14,8 @@ to 2 in place of 3 (``eco/eco1``). Release 2.0 makes the same ECO in metal
 alone on the second base of the top, which carries spare cells (see
 Metal-only ECOs below).
 
-ECO 2 mends the two clock-domain handshakes of the top on release 4.0's
-fourth base (``eco/eco2``). The configuration crossing becomes a two-phase
+Release 4.1 is release 4.0 with ECO 2, which mends the two clock-domain
+handshakes of the top on release 4.0's fourth base (``eco/eco2``). The configuration crossing becomes a two-phase
 handshake whose core side no core reset clears, and a ring reset holds the
 snapshot handshake's acknowledge high, so that neither side takes a request
 that stood through the other side's reset as a new one (the interface

@@ -9,31 +9,36 @@ budgets, control ring and scan chains. The ports and their behaviour are
 specified in the interface description (``doc/interface.rst``).
 
 =========  =======================================================
-Release    4.0, the 1.6 GHz grade
-Commit     82e5d61
-Layout     the fourth bases of the tile and the top, both built by
-           ``make signoff SIGNOFF_SET=4.0 SIGNOFF_FLAGS=--release``
+Release    4.1, the 1.6 GHz grade
+Commit     a13ebae
+Layout     the fourth base of the tile, and the fourth base of the
+           top after ECO 2 (``shell_tester_rev4_eco2``), both built
+           by ``make signoff SIGNOFF_SET=4.1 SIGNOFF_FLAGS=--release``
            from a clean checkout of that commit
 Sign-off   SIGNOFF PASS at both levels in that run: the tile
            +1.2 ps setup and +0.3 ps hold, the top +16.1 ps setup
-           and +9.9 ps hold, 339.49 mW at full load, 1.57% static
-           drop in the top (run record 27)
+           and +9.9 ps hold, 339.50 mW at full load, 1.57% static
+           drop in the top (run record 32)
 =========  =======================================================
+
+Releases 1.0 to 4.0 carry two faults of the clock-domain crossings, which
+release 4.1 mends. After a core reset that meets a ring update, pairs can
+run with settings that the ring had already replaced, and no status shows
+it. After a ring reset, a capture can read counts as old as the ring reset
+was long. Take release 4.1; the interface description gives its behaviour
+(Configuration crossing).
 
 The RTL was frozen at commit b1d8831, after the first full pass of both
 levels, and ``rtl/`` is release 1.0's. Changes to the released design are
-made as ECOs on a routed top (``doc/eco.rst``). ECO 2 mends two faults of
-the clock-domain crossings that releases 1.0 to 4.0 share (the interface
-description's Configuration crossing) on release 4.0's top, and is signed
-off as ``shell_tester_rev4_eco2`` (run record 28). It is not a release, and
-``make handoff`` does not take it.
+made as ECOs on a routed top (``doc/eco.rst``). Release 4.1 is release
+4.0 with ECO 2 made on its routed top.
 
 Speed grades
 ------------
 
 Two grades share the same function, ports, pin shapes, outline and the
-budgets of the request and result ports in ps. Each is a release of its
-own, and each figure below comes from that release's run.
+budgets of the request and result ports in ps. Each figure below comes from
+the release run of the release named.
 
 =========  ==========  ===========  ================  ===============  ==============  =========================
 Grade      Clock (SS)  Scan budget  Latency           Full-load power  Energy a pair   Built by
@@ -41,21 +46,41 @@ Grade      Clock (SS)  Scan budget  Latency           Full-load power  Energy a 
 1.47 GHz   680 ps      34 ps        34 cycles, 23.1   312.07 mW        212.2 pJ        release 3.0 (2ce23c0),
                                     ns                                                 ``make signoff
                                                                                        SIGNOFF_SET=3.0``
-1.6 GHz    625 ps      31.25 ps     34 cycles, 21.3   339.49 mW        212.2 pJ        release 4.0 (82e5d61),
+1.6 GHz    625 ps      31.25 ps     34 cycles, 21.3   339.50 mW        212.2 pJ        release 4.1 (a13ebae),
                                     ns                                                 ``make signoff
-                                                                                       SIGNOFF_SET=4.0``
+                                                                                       SIGNOFF_SET=4.1``
 =========  ==========  ===========  ================  ===============  ==============  =========================
 
 The scan budget is that of the scan ports in func mode, 5% of the period.
 The shift mode stays at 200 MHz and the ring clock at 100 MHz in both. The
 1.6 GHz grade's functional constraints take the period from
 ``CORE_PERIOD_PS`` (``flow/constraints/*_func_grade.sdc``). ``make handoff``
-hands off release 4.0 with them by default, and ``HANDOFF_RELEASE=3.0``
-release 3.0. The clock insertion delays of both are under Clocks and
+hands off release 4.1 with them by default; ``HANDOFF_RELEASE=4.0`` hands
+off release 4.0 and ``HANDOFF_RELEASE=3.0`` release 3.0. No release of the
+1.47 GHz grade has ECO 2. The clock insertion delays are under Clocks and
 resets.
 
-Changes in release 4.0
+Changes in release 4.1
 ----------------------
+
+Release 4.1 mends the two handshakes between ``ring_clk`` and ``clk``. The
+configuration crossing is a two-phase handshake whose core side no reset
+cuts, and a ring reset holds the snapshot acknowledge high. The ports, the
+latency, the port budgets and the ring's field map are release 4.0's. The
+figures of the crossing are in the interface description (Field map and
+Configuration crossing).
+
+ECO 2 was made on release 4.0's routed top: new logic cones for 144
+endpoints (registers on both sides of the handshakes and two clock gates)
+were placed and routed beside the old ones, and the old cones' gates that
+then drove nothing were removed. No cell of release 4.0 moved,
+and the ports, pins, pin order, outline and clock tree are release 4.0's.
+Take again every view of the top (``shell_tester``): its GDS, LEF, Liberty,
+netlist, parasitics, constraints and power table. The tile and its views
+are release 4.0's.
+
+Changes in release 4.0
+^^^^^^^^^^^^^^^^^^^^^^
 
 Release 4.0 is the 1.6 GHz grade of release 3.0's function. The tile's RTL
 is synthesized again aimed at 625 ps, the top again from ECO 1's patched
@@ -85,9 +110,9 @@ of 678.7 ps at SS, against release 1.0's 660.1 ps, so the macro still meets
 spare modules, each now with a tie-high cell, so that a metal-only change
 can also hold an input at 1 (``doc/eco.rst``).
 
-Release 2.0 (commit 677d970) stays buildable. ``make signoff`` still builds
-and signs off its configurations, and ``make handoff HANDOFF_RELEASE=2.0``
-hands it off.
+Release 2.0 (commit 677d970) stays buildable. ``make signoff
+SIGNOFF_SET=all`` still builds and signs off its configurations, and ``make
+handoff HANDOFF_RELEASE=2.0`` hands it off.
 
 Changes in release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -113,9 +138,9 @@ about 6 um2 (0.1% of the tile's cell area) and fit, but adding them is a new
 layout of the tile, with new views, and the top's GDS merge and sign-off run
 again.
 
-Release 1.1 (commit 7b289e7) stays buildable. ``make signoff`` still builds
-and signs off its ECO'd top, and ``make handoff HANDOFF_RELEASE=1.1`` hands
-it off. The clock insertion, port-register spread and static drop below were
+Release 1.1 (commit 7b289e7) stays buildable. ``make signoff
+SIGNOFF_SET=all`` still builds and signs off its ECO'd top, and ``make
+handoff HANDOFF_RELEASE=1.1`` hands it off. The clock insertion, port-register spread and static drop below were
 measured on release 1.0's layout. Release 2.0's figures are in the README's
 table.
 
@@ -147,10 +172,12 @@ What you receive
 ----------------
 
 ``make handoff`` runs after ``make signoff`` has built the release's
-levels. It rebuilds nothing, and takes both levels' files from their fourth
-bases, release 4.0, with the 1.6 GHz grade's functional constraints
-(``HANDOFF_RELEASE=3.0`` gives release 3.0's third bases, ``2.0`` release
-2.0's, ``1.1`` release 1.1's and ``1.0`` release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
+levels. It rebuilds nothing, and takes release 4.1: the tile's fourth base
+and the top's fourth base after ECO 2, with the 1.6 GHz grade's functional
+constraints and the power table of the ECO'd top's own checks
+(``HANDOFF_RELEASE=4.0`` gives release 4.0's fourth bases, ``3.0`` release
+3.0's third bases, ``2.0`` release 2.0's, ``1.1`` release 1.1's and ``1.0``
+release 1.0's). It copies each level's views into ``build/handoff/LEVEL``,
 writes the constraints and the pin order, and stops if any view is missing.
 The tile's views are there so that you can time the macro flat or look
 inside it. You need only the top's to place it.
@@ -222,7 +249,7 @@ Clocks and resets
 Clock          func        shift       Notes
 =============  ==========  ==========  =========================================
 clk            680 ps      5 ns        setup uncertainty 20 ps, hold 8 ps;
-               (625 ps in              625 ps in release 4.0
+               (625 ps in              625 ps in releases 4.0 and 4.1
                1.6 GHz)
 ring_clk       10 ns       5 ns        asynchronous to clk
 =============  ==========  ==========  =========================================
@@ -250,8 +277,10 @@ comes from ``make check-figures`` on each release's routed layouts: each
 level timed with sign-off's parasitics and without derates, the top flat
 with its eight tiles. The tiles' own figures count from the tile's ``clk``
 pin. Release 4.0's figures come from its fourth bases rebuilt from the same
-scripts (run record 28), release 1.0's from its own layouts. All figures
-are in ps.
+scripts (run record 28), release 1.0's from its own layouts. Release 4.1
+keeps release 4.0's clock tree (sign-off's frozen check), and the flat
+figures of its release run below and its port registers' mean arrival in
+sign-off equal release 4.0's (run record 32). All figures are in ps.
 
 ==========  ======  ============================  ============================  ==================
 Clock       Corner  Release 4.0 (least, mean,     Release 1.0 (least, mean,     Registers
@@ -265,13 +294,13 @@ tile clk    SS      184.1, 196.0, 203.5           209.7, 219.4, 232.2           
 tile clk    FF      114.6, 121.4, 127.2           124.2, 129.6, 136.9
 ==========  ======  ============================  ============================  ==================
 
-Read flat with the tiles, every register of release 4.0 sees ``clk``
+Read flat with the tiles, every register of releases 4.0 and 4.1 sees ``clk``
 between 435.6 and 540.4 ps after the pin at SS (mean 456.2 ps over all
 44,321 registers) and between 264.2 and 323.1 ps at FF (mean 288.6 ps).
 For release 1.0 the same figures are 414.4 to 493.5 ps (mean 437.4 ps) and
 246.0 to 296.7 ps (mean 268.2 ps). Sign-off's clocks check puts the mean
 arrival of the top's port registers at 467.9 ps at SS and 289.1 ps at FF in
-release 4.0, and at 441.1 ps and 272.3 ps in release 1.0.
+releases 4.0 and 4.1, and at 441.1 ps and 272.3 ps in release 1.0.
 
 Both resets are active low and synchronized inside the macro, so you can
 drive them from any domain. At power-up, hold
@@ -309,13 +338,14 @@ scan_in, scan_out 19   5 ns        2.5 ns      half the ring period
 
 Every budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin. Sign-off holds every port register within 5% of
-the period of that mean (34 ps, and 31.25 ps in release 4.0). The farthest
-one was 21.9 ps from it at SS in release 4.0 and 22.8 ps in release 1.0,
+the period of that mean (34 ps, and 31.25 ps in the 1.6 GHz grade). The
+farthest one was 21.9 ps from it at SS in releases 4.0 and 4.1 and 22.8 ps
+in release 1.0,
 so the budget is also the time that you have up to the port registers. An
 input budget of 270 ps means that the data may reach the pin up to 270 ps
 after the clock edge reaches the macro's registers, which at SS is the
-mean of 467.9 ps after it reaches ``clk`` in release 4.0 (441.1 ps in
-release 1.0). An output budget of 305 ps
+mean of 467.9 ps after it reaches ``clk`` in releases 4.0 and 4.1 (441.1
+ps in release 1.0). An output budget of 305 ps
 is the time that your side needs after the pin, up to a register of yours
 that is clocked as late as the macro's. Balance your clock tree to the
 macro's mean insertion delay at each corner. Any difference comes off the
@@ -358,9 +388,8 @@ the ring are ignored. The field map is in the interface description.
 The settings reach the core through a handshake, and the core applies them
 from the next pair that it accepts. Pairs in flight keep their settings.
 The counters are 32 bits, count in the core domain and wrap. The interface
-description gives how soon an update lands, how old a captured snapshot can
-be around each reset, and the two faults of the crossings in releases 1.0
-to 4.0 that ECO 2 mends (Configuration crossing).
+description gives how soon an update lands and how old a captured snapshot
+can be around each reset (Field map and Configuration crossing).
 
 Scan
 ----

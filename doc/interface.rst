@@ -14,13 +14,15 @@ downstream always accepts.
 Speed grades
 ------------
 
-The 1.47 GHz grade (release 3.0) runs clk at 680 ps and the 1.6 GHz grade
-(release 4.0) at 625 ps, both at SS, 0.63 V, 100 C. Ports, pins, latency in
-cycles (34) and the port budgets of the request and result ports in ps are
-the same in both: latency is 23.1 ns at 680 ps and 21.3 ns at 625 ps.
-Full-load power in each release run is 312.07 mW and 339.49 mW, 212.2 pJ a
-pair in both. The scan ports' functional budget is 5% of the period in each
-grade. The integration notes give the release that builds each.
+The delivered release is 4.1, the 1.6 GHz grade, which runs clk at 625 ps at
+SS, 0.63 V, 100 C; the 1.47 GHz grade (release 3.0) runs it at 680 ps.
+Ports, pins, latency in cycles (34) and the port budgets of the request and
+result ports in ps are the same in both: latency is 21.3 ns at 625 ps and
+23.1 ns at 680 ps. Full-load power in each release run is 339.50 mW for
+release 4.1 and 312.07 mW for release 3.0, 212.2 pJ a pair in both. The scan
+ports' functional budget is 5% of the period in each grade. This
+description gives release 4.1's behaviour; the integration notes give the
+release that builds each grade, and what earlier releases do otherwise.
 
 Top ports
 ---------
@@ -280,14 +282,6 @@ Counter snapshots cross back from the core in a four-phase handshake on
 levels. A ring reset holds the ring's acknowledge high, so that the core
 drops a request that it raised before the reset and offers a new snapshot
 once the reset has ended.
-
-Releases 1.0 to 4.0 have the crossing of the configuration as a four-phase
-handshake whose core side the core reset clears, and the snapshot handshake
-without the held acknowledge. In them a request that stood through one
-side's reset is taken as a new one: after a core reset, pairs can take
-settings that the ring had already replaced, and after a ring reset a
-capture can read counts as old as the ring reset is long. ECO 2
-(``eco/eco2``, ``doc/eco.rst``) mends both on release 4.0's top.
 
 Tile ports
 ----------

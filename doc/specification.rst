@@ -420,9 +420,7 @@ A core reset alone:
   pair accepted after the reset uses the settings that the holding
   registers held when the internal reset ended, or those of a later update.
   The core's side of the crossing keeps running through its reset, so
-  neither the length of the reset nor any earlier transfer matters
-  (releases 1.0 to 4.0 clear it, see the interface description's
-  Configuration crossing).
+  neither the length of the reset nor any earlier transfer matters.
 
 A ring reset alone:
 

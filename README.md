@@ -11,86 +11,108 @@ once and placed eight times, and the top `shell_tester`, which holds the
 eleven SRAM macros, the scheduler, the rotation crossbar, the result edge
 and the control ring.
 
-It comes in two speed grades of the same function: release 3.0 at 680 ps
-(1.47 GHz) at SS, and release 4.0, the 1.6 GHz grade, at 625 ps. Both have
-the function of release 2.0, ECO 1 included, on layouts of their own at
-both levels with release 1.0's outline, pins and pin order, and both keep
-the second base's spare modules at the top, each with a tie-high cell.
-Release 3.0's third layouts draw less power than release 2.0 at the same
-clock; release 4.0's fourth layouts take the tile's RTL through synthesis
-again aimed at 625 ps.
+The delivered release is 4.1, commit a13ebae: the 1.6 GHz grade (625 ps at
+SS), made of release 4.0's tile and of release 4.0's routed top with ECO 2,
+which mends the top's two handshakes between `ring_clk` and `clk`. `make
+handoff` hands it off (`doc/integration.rst`, which also lists what the
+earlier releases lack). The 1.47 GHz grade (680 ps) is release 3.0. Both
+grades compute the function of release 2.0, ECO 1 included, on layouts of
+their own at both levels with release 1.0's outline, pins and pin order,
+and both keep the second base's spare modules at the top, each with a
+tie-high cell.
 
-![Routed top level of release 4.0, drawn by make picture-routed LEVEL=shell_tester VARIANT=rev4 in the release run of 82e5d61, without its supply straps](doc/images/shell_tester_rev4_routed.png)
+![Routed top level of release 4.1, drawn by make eco-picture LEVEL=shell_tester ECO=eco2 VARIANT=rev4 in the release run of a13ebae, without its supply straps](doc/images/shell_tester_rev4_eco2_routed.png)
 
-## Release 4.0: the 1.6 GHz grade
+## Release 4.1: targets and results
 
-Release 4.0 is commit 82e5d61. Both levels are fourth bases
-(`VARIANT=rev4`, run records 24 to 27): the tile synthesized again at
-625 ps, the top synthesized from ECO 1's patched copy as in release 3.0,
-both laid out in release 1.0's outline with its pins held. The functional
-constraints take the period from `CORE_PERIOD_PS`
-(`flow/constraints/*_func_grade.sdc`, `flow/grade.mk`); the 1.47 GHz
-constraints stay as they were. `make signoff SIGNOFF_SET=4.0
-SIGNOFF_FLAGS=--release`, run once from a clean checkout of that commit
-with an empty build folder (105 minutes), gave SIGNOFF PASS under the
-release bars for `shell_tile_rev4` (29 checks) and `shell_tester_rev4` (31
-checks, both goals included: 625 ps and 339.49 mW against 351.1 mW). Every
-own check passed, flat timing of the whole hierarchy at 625 ps included,
-and `make handoff` built release 4.0's hand-off and `make picture-routed`
-drew the picture above in the same checkout (`runs/27-flat-timing.rst`,
+Release 4.1 is commit a13ebae. The tile is the fourth base (`VARIANT=rev4`,
+run records 24 to 27): its RTL synthesized again aimed at 625 ps and laid
+out in release 1.0's outline with its pins held. The top is the fourth base
+of the top, synthesized from ECO 1's patched copy and laid out around that
+tile, with ECO 2 made on its routed database (`make eco ECO=eco2
+VARIANT=rev4`, `doc/eco.rst`, run record 28). ECO 2's patched copy of the
+RTL takes ECO 1's patches, then its own (`eco/eco2`): the configuration
+crossing becomes a two-phase handshake whose core side no reset cuts, and
+a ring reset holds the snapshot acknowledge high. The ECO places new cones
+for 144 endpoints (341 gates), removes the 163 gates of the old cones that
+then drive nothing and routes the 643 nets that it touches again (sign-off
+counts 836 rerouted nets, with the neighbours that the router moved), with
+no cell of release 4.0 moved and its ports, pins, pin order, outline and
+clock tree kept. The testbench's `crossings` run passes on ECO 2's RTL at
+L = 8, 4 and 2. The functional constraints take the period from
+`CORE_PERIOD_PS` (`flow/constraints/*_func_grade.sdc`, `flow/grade.mk`).
+
+`make signoff SIGNOFF_SET=4.1 SIGNOFF_FLAGS=--release`, run once from a
+clean checkout of that commit with an empty build folder (56 minutes),
+gave SIGNOFF PASS under the release bars for `shell_tile_rev4` (29
+checks) and `shell_tester_rev4_eco2` (31 checks, every goal
+included). Every own check passed, flat timing of the whole hierarchy at
+625 ps included, and `make handoff` built release 4.1's hand-off and `make
+eco-picture` drew the picture above in the same checkout (run record 32,
 excerpts in `runs/signoff/`).
 
-The grades side by side, each from its release run (release 3.0: run
-record 23, commit 2ce23c0; release 4.0: run record 27, commit 82e5d61):
+The figures below come from that run and are those of the top unless a
+level is named.
 
-| | Release 3.0 (1.47 GHz) | Release 4.0 (1.6 GHz) |
-|---|---|---|
-| Clock at SS | 680 ps | 625 ps |
-| Tile setup / hold (sign-off) | +11.6 / +7.8 ps | +1.2 / +0.3 ps |
-| Top setup / hold (sign-off) | +21.8 / +13.4 ps | +16.1 / +9.9 ps |
-| Flat timing of the hierarchy, setup at SS / hold at FF | +19.5 / +8.9 ps | +6.6 / +9.9 ps |
-| Tile view's minimum period, and its margin | 678.7 ps, 1.3 ps to 680 | 619.8 ps, 5.2 ps to 625 |
-| Full-load power at TT | 312.07 mW (goal 306.0, open) | 339.49 mW (goal 351.1) |
-| Tile power | 21.20 mW | 23.59 mW |
-| Energy per pair, one pair a cycle | 212.2 pJ | 212.2 pJ |
-| SLVT share: tile, whole design | 17.5%, 15.9% | 27.9%, 25.7% |
-| Static IR drop, tile / top | 0.36% / 1.41% | 0.45% / 1.57% |
-| Latency, acceptance to last interval | 34 cycles, 23.1 ns | 34 cycles, 21.3 ns |
-| Overflow ahead of detailed routing | 383 tracks (open) | 346 tracks (open) |
-| Tile utilization | 67.0% | 66.6% |
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Full-load power at TT, routed, workload window | at most 351.1 mW (the grade's goal) | 339.50 mW; the tile's own 23.59 mW | sign-off power, goal |
+| Core clock at SS, 0.63 V, 100 C | 625 ps | setup: tile +1.2 ps, top +16.1 ps | sign-off slack, each level |
+| Hold, SS and FF | met | tile +0.3 ps, top +9.9 ps (both at FF) | sign-off slack, each level |
+| Flat timing of the hierarchy, SS and FF, both modes | met | setup +6.64 ps (func, SS), hold +9.94 ps (FF) | `make eco-checks ECO=eco2 VARIANT=rev4`, flat timing |
+| Port registers' clock spread | 31.25 ps from the mean | tile 6.4 ps, top 19.6 ps (sign-off, SS); the own check 21.9 ps | sign-off clocks, own figures |
+| Throughput at L = 8 | 1000 pairs a kilocycle | 1000 | sign-off goals, bench `workload` |
+| Latency, acceptance to last interval | at most 32 + 64/L = 40 | 34 cycles (21.3 ns), every pair | bench, every run |
+| Configuration and snapshots across either reset | as the interface description's Configuration crossing and Field map state | every part of the bench run `crossings` passes | sign-off bench; `make bench-lanes` at L = 4 and 2 in CI |
+| Static IR drop, tile share | 1% | VDD 0.45%, VSS 0.42% | tile sign-off |
+| Static IR drop, top share | 2% | VDD 1.57%, VSS 1.54% | top sign-off |
+| SLVT share of cells | at most 32% | tile 27.93%, whole design 25.64% | own figures |
+| Idle power over full load | at most 15% | 5.64% | own power ratios, TT, routed |
+| Partial-load power over full load | at most 40% | 35.43% | own power ratios, TT, routed |
+| Flops behind clock gates | at least 90% | 97.95% of 44,972 | own figures |
+| Tile utilization | 68% | 66.61% | own figures |
+| Channels between tiles | at most 12 um | 11.61 um | own figures |
+| Outline, pins, pin order | release 1.0's at both levels | the top's unchanged from release 4.0 (sign-off frozen); the floorplan check of the fourth base passes | sign-off frozen, goals, `make check-floorplan` |
+| ECO 2: release 4.0's top kept | ports, pins, pin order, outline, placement, clock tree | unchanged (7 of 7 items), the 163 removed gates excepted | sign-off frozen, `make eco-except` |
+| ECO 2: size | cells added at most 360, removed 163, moved 0, nets rerouted at most 900 | 348, 163, 0, 836 | sign-off goals |
+| Layers | tile M1-M5; top signals to M7, supply M8-M9 | as required | sign-off routing |
+| DRC and LVS | clean | 0 judged markers at both levels; 0 opens and shorts | sign-off drc, lvs |
+| Placed cells | about 318,000 | 367,359 and 187 spare and tie cells | own figures |
+| Spare cells | usual fixes of the top metal-only | 143 gates, 33 tie-low and 11 tie-high cells in 11 modules; 92.6% of the top's 8,380 registers reach every type within 100 um | `make spare-reach SPARE_REACH_BASE=rev4` |
+| Global route ahead of detailed routing | no overflow | 346 tracks over the adjusted capacity, none over the raw capacity (open) | `scripts/check_flow_results.py` in CI |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage |
+| Mutants | 85% of all, 70% in control | tile 27 of 30 and 17 of 20, top 27 of 30 and 18 of 20 | sign-off mutants |
 
-The project's flat timing of the whole hierarchy at 625 ps had missed setup
-by 15.16 ps on `fill_ready` and three result outputs (record 26). The port
-budgets count from the register nearest the mean clock arrival; read flat,
-that is a tile register 12.3 ps earlier than the top's own reference, whose
-clock path shares only the root with the top's output registers, and the
-top's own sign-off read those output paths some 45 ps better than the
-project's timer, so nothing had repaired them. The top's routed repair now
-times its outputs' setup from the flat reference's arrival, with no credit
-for shared clock path (`flow/common/output_reference.tcl`). Flat timing
-passes at both corners in both modes (run record 27).
+The top's routed repair times its outputs' setup from the arrival of the
+register nearest the mean clock arrival read flat with the tiles
+(`OUTPUT_REFERENCE_PS`, `flow/common/output_reference.tcl`), with no
+credit for shared clock path, because the top's own sign-off reads the
+reference register of the top alone and times those outputs some 45 ps
+better than flat timing does (run record 27).
 
-### Open for release 4.0
+### Open for release 4.1
 
-- Older releases at this commit: `make signoff SIGNOFF_SET=all
-  SIGNOFF_FLAGS=--release` from a clean clone of 82e5d61 with an empty
-  build folder ran for two hours and was stopped (run record 31). Release
-  1.0's tile and top and release 1.1's ECO'd top gave their records'
-  figures exactly and passed every check but the lock, which lacked a
-  locked file added after the release (ECO 2's limits), and the levels
-  check that reads the tile's verdict; with that file copied in, the lock
-  passes. Releases 2.0 and 3.0 were not reached; their whole run is still
-  to be made.
+- ECO 2 was made on release 4.0 alone: no release of the 1.47 GHz grade
+  has it.
+- The older releases' whole sign-off run at one commit: `make signoff
+  SIGNOFF_SET=all SIGNOFF_FLAGS=--release` from a clean clone of release
+  4.0's commit with an empty build folder ran for two hours and was
+  stopped (run record 31). Release 1.0's tile and top and release 1.1's
+  ECO'd top gave their records' figures exactly and passed every check
+  but the lock, which lacked a locked file added after the release (ECO
+  2's limits), and the levels check that reads the tile's verdict; with
+  that file copied in, the lock passes. Releases 2.0 and 3.0 were not
+  reached there.
 - The tile's flow report reads -1.6 ps in functional mode at SS, on real
   input paths into the frame engine's multiplier registers, where sign-off
   reads +1.2 ps (`signoff/pending`). A routed repair that reads +1.5 ps
   stands as the trial `rev4_repick`; its views moved the top's placement
-  and clock tree, so release 4.0 keeps the tile of record 26.
+  and clock tree, so the release keeps the tile of record 26.
 - The tile keeps little margin at sign-off: +1.2 ps setup and +0.3 ps hold
   (the scan inputs, whose setup and hold lie 6 ps apart at 625 ps).
 - The output repair cost the top's inputs some slack: the fill inputs, the
   top's worst paths in sign-off's reading, went from +18.5 to +16.1 ps, the
-  scan inputs lost 3.3 ps flat and the scan outputs 5.6 ps.
+  scan inputs lost 3.3 ps flat and the scan outputs 5.6 ps (run record 27).
 - `OUTPUT_REFERENCE_PS` (423 ps) is read off the present clock trees of
   both levels; a change of either tree needs it derived again with `make
   port-paths`. The trial tile alone moved the top's insertion delay by
@@ -98,52 +120,31 @@ passes at both corners in both modes (run record 27).
 - The top's global route ends 346 tracks over the adjusted capacity ahead
   of detailed routing, every edge within its raw capacity
   (`signoff/pending`).
-- The record of `shell_tester_rev4` in `runs/signoff.csv` comes from two
-  runs on the same layout: a whole run, whose power, drop and levels checks
-  stopped because the tile's whole run was not yet there, and a run of
-  those checks after it (run record 27). The release run compared its
-  figures with that record.
+- ECO 2 leaves one new surviving mutant, the core's request left out of
+  the ring's pending flag, listed with its reason in
+  `doc/verification.rst`.
 - Release 3.0's power goal stays missed (below).
 
 CI lays out only the fourth bases (with release 1.0's layouts that they
-hold to, unchecked) and ECO 2 on the top's; `make signoff` rebuilds the
-older bases (each release's set with `SIGNOFF_SET`, or `SIGNOFF_SET=all`).
-CI passed on a clean checkout of 5ccf896 with an empty HOME in 1,441 s
-(24 min 1 s) on eight pinned cores (0 to 7) that nothing else used, within
-its 30-minute aim; the commits after it change docs only. Its function
-checks and its layout steps run side by side. Run one after the other, the
-same steps took 35 min 48 s at 1c0fc04 on the same cores, and every layout
-came out byte for byte the same in both runs (run record 30).
+hold to, unchecked) and ECO 2 on the top's; `make signoff` rebuilds and
+signs off release 4.1, and the older releases with `SIGNOFF_SET`
+(`SIGNOFF_SET=all` for every configuration). CI passed on a clean checkout
+of a13ebae with an empty HOME in 1,217 s (20 min 17 s), on seven cores (8
+to 14) beside the release run on the other eight (run record 32); the
+commits after it change docs and records only.
 
-## ECO 2: the crossing handshakes
+## Release 4.0: the fourth bases
 
-Releases 1.0 to 4.0 carry two faults with one cause: each side of the
-configuration handshake (ring to core) and of the snapshot handshake (core
-to ring) cleared its half on its own reset and then took the other side's
-request, which had stood through that reset, as a new one. After a core
-reset, pairs could run for about 80 cycles with settings that the ring had
-already replaced; after a ring reset, a capture could read counts as old as
-the reset was long. ECO 2 (`eco/eco2`, `doc/eco.rst`) mends both on release
-4.0's routed top: the configuration crossing becomes a two-phase handshake
-whose core side no reset cuts, and a ring reset holds the snapshot
-acknowledge high (the interface description's Configuration crossing gives
-the figures). Its bench run `crossings` fails on release 4.0's RTL and
-passes on ECO 2's at L = 8, 4 and 2. The ECO copies 341 gates, removes 163
-and routes 643 nets on the fourth base of the top (`make eco ECO=eco2
-VARIANT=rev4`), with no start cell moved (run record 28).
-
-`signoff run signoff/shell_tester_rev4_eco2.toml --record` gave SIGNOFF
-PASS (30 checks) with the locked limits of the fourth base's top after its
-second functional ECO: +16.1 ps setup and +9.9 ps hold at 625 ps, 339.50 mW
-against the goal of 351.1, 348 cells added, 163 removed, 0 moved, and every
-own check passed, flat timing of the hierarchy included (+6.64 ps setup at
-SS, +9.94 ps hold at FF). The run was made on commit 94b1400, not from a
-clean checkout (excerpt in `runs/signoff/shell_tester_rev4_eco2.txt`).
-`make signoff SIGNOFF_SET=4.0` builds and signs it off after the fourth
-bases.
-
-ECO 2 is not a release: `make handoff` still hands off release 4.0, whose
-top has the faults.
+Release 4.0 is commit 82e5d61: the fourth bases of the tile and the top as
+they were laid out, without ECO 2. `make signoff SIGNOFF_SET=4.0
+SIGNOFF_FLAGS=--release`, run once from a clean checkout of that commit
+with an empty build folder (105 minutes), gave SIGNOFF PASS under the
+release bars for `shell_tile_rev4` (29 checks) and `shell_tester_rev4` (31
+checks: +16.1 ps setup, +9.9 ps hold, 339.49 mW against 351.1 mW). Every
+own check passed, flat timing of the whole hierarchy at 625 ps included,
+and its hand-off was built in the same checkout (`runs/27-flat-timing.rst`);
+`make handoff HANDOFF_RELEASE=4.0` builds it now. Release 4.1's tile is
+this release's, and its top is this release's top after ECO 2.
 
 ## Release 3.0: targets and results
 
@@ -367,16 +368,18 @@ named.
 
 Release 1.1 is commit 7b289e7 (record `runs/12-release-1.1.rst`): release
 1.0's tile and top with ECO 1 made as an all-layer ECO. Release 1.0 is
-commit 5bceb41 (record `runs/10-release-signoff.rst`). `make signoff` still
-rebuilds and signs off release 1.0's tile and top and release 1.1's ECO'd
-top, with the figures recorded for them, and `make handoff HANDOFF_RELEASE=1.1`
-hands off release 1.1 (`HANDOFF_RELEASE=1.0` release 1.0).
+commit 5bceb41 (record `runs/10-release-signoff.rst`). `make signoff
+SIGNOFF_SET=all` still rebuilds and signs off release 1.0's tile and top and
+release 1.1's ECO'd top, with the figures recorded for them, and `make
+handoff HANDOFF_RELEASE=1.1` hands off release 1.1 (`HANDOFF_RELEASE=1.0`
+release 1.0).
 
 At release 4.0's commit, releases 1.0 to 3.0 were rebuilt without sign-off:
 every layout of `make signoff SIGNOFF_SET=all` built, and the final DEFs of
 release 1.0's tile and of both third bases are byte for byte those built at
 release 3.0's commit (run record 27); release 2.0's layouts were not
-compared. Their sign-off runs at that commit are still to run.
+compared. Their sign-off run there was stopped after two hours (run
+record 31, under Open for release 4.1 above).
 
 ### RTL freeze and ECOs
 
@@ -388,8 +391,23 @@ configuration of its own with a `[frozen]` table (`doc/eco.rst`). A change
 inside the tile cannot be made in metal alone, because the tile has no
 spares (`doc/integration.rst`). Release 3.0 changes no RTL: its top is
 synthesized from ECO 1's patched copy (`make eco-sources ECO=eco1`) and
-proven equal to it, and so is release 4.0's. ECO 2 is made on ECO 1's
-sources, on release 4.0's routed top, placing new cells (above).
+proven equal to it, and so is release 4.0's. Release 4.1's top is release
+4.0's routed top after ECO 2, whose patched copy takes ECO 1's patches and
+then its own (above).
+
+The ECOs and trials that release 4.1 does not need stay in the tree,
+outside `make signoff`'s default set, `make handoff`'s default and CI:
+
+- ECO 1 as a layout ECO: all-layer on release 1.0's routed top (`make eco
+  ECO=eco1`, `signoff/shell_tester_eco1.toml`, release 1.1) runs at commit
+  7b289e7, and in metal on the second base (`make eco ECO=eco1
+  ECO_BASE=rev2`, `signoff/shell_tester_rev2_eco1.toml`, release 2.0) at
+  commit 677d970; `make signoff SIGNOFF_SET=all` runs both here too. ECO
+  1's patches themselves are part of release 4.1's sources.
+- The metal-only trials on the second base, `eco/band_trial` (run record
+  18) and `eco/request_drop` (run record 17), each with a sign-off
+  configuration of its own for the frozen and goal checks, run at the
+  commits that added them, 2cf13c1 and d891005.
 
 ## Building and testing
 
@@ -399,12 +417,10 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
 
 It runs the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the testbench with its
-clock-gate checks at L = 8, 4 and 2, ECO 1's patched testbench (the sign-off
-command's lock, design and bench checks of its configuration, and every L),
-the lock, design and bench checks of the second base's and its ECO's
-configurations and the lock and design checks of the third and fourth
-bases', ECO 2's patched testbench (lock, design and bench of its
-configuration, and every L), the layout flow at full size through detailed
+clock-gate checks at L = 8, 4 and 2, the lock, design and bench checks of
+the second base's configuration and the lock and design checks of the third
+and fourth bases', ECO 2's patched testbench, which holds ECO 1's patches
+and tests too (lock, design and bench of its configuration, and every L), the layout flow at full size through detailed
 routing of the fourth bases alone (the newest levels) and ECO 2 on the
 fourth base of the top with its list of removed gates checked against its
 sign-off configuration, the flow check's hand-written cases, the early
@@ -412,8 +428,9 @@ sign-off checks on each placed fourth base, the check that the grade's
 period agrees between make and sign-off, the floorplan checks (the top with
 its spares and ties placed), the equivalence of each fourth base's netlist
 with the RTL (the top with ECO 1's patched copy), and the metal-only ECO's
-tests on small inputs and a small layout. The older bases are laid out and judged by
-`make signoff`. Other targets:
+tests on small inputs and a small layout. The older bases are laid out and
+judged by `make signoff` with their release's `SIGNOFF_SET`. Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -426,22 +443,23 @@ tests on small inputs and a small layout. The older bases are laid out and judge
 | `make bench-lanes` | the testbench's eleven tests on the RTL at L = 8, 4 and 2 (`BENCH_LANES`), with its clock-gate checks (`BENCH_DEFINES`) and known misses (`BENCH_KNOWN_MISSES`) |
 | `make gds LEVEL=shell_tester VARIANT=rev2` | the second base of the top, from release 1.0's synthesis, with its pins held and its spares placed |
 | `make register-timing LEVEL=shell_tile` | the tile's slack alone, with its margin between registers beside the port paths |
-| `make eco ECO=eco1` | the released top, then the ECO on its routed database: patched sources in `build/eco1/src`, synthesis, comparison, layout script, final report, GDS and views |
+| `make eco ECO=eco1` | release 1.0's top, then ECO 1 on its routed database: patched sources in `build/eco1/src`, synthesis, comparison, layout script, final report, GDS and views |
 | `make eco ECO=eco2 VARIANT=rev4` | ECO 2 on the fourth base of the top, from ECO 1's sources with ECO 2's patches, placing new cells (`ECO_MODE_eco2 = all`), as variant `rev4_eco2`; `make eco-except ECO=eco2 VARIANT=rev4` checks its sign-off configuration's removed gates against the patch list |
 | `make check-flow-results-cases` | the routed-flow check on hand-written reports: figures within a listed row's figure pass, worse ones and a row without a figure fail |
 | `make eco ECO=eco1 ECO_BASE=rev2` | the same ECO in metal on the second base (`ECO_MODE=metal`, the default on a base other than release 1.0's), as variant `rev2_eco1` |
 | `make spare-reach` | for each unit of the second base, the share of its registers with a free spare of each type within the ECO's reach (`SPARE_REACH_BASE`, by default `rev2`), in `build/checks/rev2/spare_reach.tsv` |
 | `make eco-tests` | the metal-only ECO's refusals and its apply script's hold and setup handling, on small hand-written inputs and a small layout routed in seconds (`runs/17-eco-mode-tests.rst`) |
-| `make eco-checks` | the own checks on the ECO'd top, with release 1.0's tile (`ECO_BASE=rev2` for the metal-only ECO) |
-| `make eco-picture LEVEL=shell_tester` | a picture of the ECO'd top (`ECO_BASE=rev2` draws the README's); it stops without the level, whose views it reads |
-| `make handoff` | after `make signoff`: by default the fourth bases (release 4.0, with the grade's constraints); `HANDOFF_RELEASE=3.0` for release 3.0's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner, pin order and power table of the tile's and the top's third bases, in `build/handoff` (`HANDOFF_RELEASE=2.0`, `1.1` or `1.0` for the earlier releases) |
+| `make eco-checks ECO=eco2 VARIANT=rev4` | the own checks on release 4.1's top, with the tile's fourth base (`ECO=eco1` for release 1.1's, with release 1.0's tile; `ECO=eco1 ECO_BASE=rev2` for release 2.0's) |
+| `make eco-picture LEVEL=shell_tester ECO=eco2 VARIANT=rev4` | a picture of the ECO'd top, here release 4.1's (the README's); it stops without the level, whose views it reads |
+| `make handoff` | after `make signoff`: release 4.1's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of each mode and corner at the grade's period, pin order and power table of the tile's fourth base and of the top's fourth base after ECO 2, in `build/handoff`; `HANDOFF_RELEASE=4.0`, `3.0`, `2.0`, `1.1` or `1.0` for the earlier releases |
 | `make picture-routed LEVEL=...` | a picture of the routed layout (the README's, for the top) |
 | `make gds LEVEL=... VARIANT=rev3` | the third base of the tile (from release 1.0's synthesis) or of the top (from ECO 1's patched copy, around the tile's third base, with release 1.0's pins held and spares with tie-high cells placed) |
 | `make power-breakdown LEVEL=...` | power of one sign-off run by class, threshold and unit, in `build/power/LEVEL` (`POWER_RELEASE=3.0` for the third bases' runs; `make power-breakdown-tests` shows it stop on bad inputs) |
 | `make gds LEVEL=... VARIANT=rev4` | the fourth base, the 1.6 GHz grade, of the tile or of the top; `CORE_PERIOD_PS` sets another period for a trial |
-| `make signoff SIGNOFF_SET=4.0` | the grade's set from a clean build: release 1.0's layouts, then the fourth bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach, then ECO 2 on the top with its sign-off run and own checks (`SIGNOFF_REV4_TILE_FLAGS`, `SIGNOFF_REV4_TOP_FLAGS`, `SIGNOFF_REV4_ECO_FLAGS`) |
+| `make signoff` | release 4.1's set from a clean build (`SIGNOFF_SET=4.1`, the default): release 1.0's layouts, which the fourth bases hold to, then the tile's fourth base with its sign-off run and own checks, then the top's fourth base and ECO 2 on it, with the ECO's list of removed gates, its sign-off run, its own checks, the floorplan check and the spare reach (`SIGNOFF_REV4_TILE_FLAGS`, `SIGNOFF_REV4_ECO_FLAGS`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff SIGNOFF_SET=4.0` | release 4.0's set: release 1.0's layouts, then the fourth bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV4_TOP_FLAGS` for the top) |
 | `make signoff SIGNOFF_SET=3.0` | release 3.0's set from a clean build: release 1.0's layouts, which the third bases hold to, then the third bases of the tile and the top with their sign-off runs, own checks, floorplan check and spare reach (`SIGNOFF_REV3_FLAGS`; the top takes them without `--release`, `SIGNOFF_REV3_TOP_FLAGS`) |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, and the third bases, each with its own sign-off and checks (`SIGNOFF_SET=all`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
+| `make signoff SIGNOFF_SET=all` | every configuration from a clean build: release 1.0's levels to GDS with the sign-off command and the own checks, then ECO 1 on release 1.0's top, the second base and ECO 1 in metal on it, the third bases, the fourth bases and ECO 2, each with its own sign-off and checks (`SIGNOFF_ECO_FLAGS` for ECO 1 on release 1.0, `SIGNOFF_REV2_FLAGS` for the second base and its ECO) |
 
 A stage is redone only when the content of its inputs changes, and each
 stage leaves its database, so a run restarts from the stage that changed.
