@@ -3,7 +3,7 @@
 ECO ?= eco1
 ECO_LEVEL = shell_tester
 
-# Start database: the released top (base) or another layout variant of it, such as rev2 with its spare cells. An
+# Start database: release 1.0's top (base) or another layout variant of it, such as rev2 with its spare cells. An
 # ECO on any other base is metal-only unless told otherwise, and is built as the variant BASE_ECO.
 ECO_BASE ?= $(VARIANT)
 # ECO 2 copies 341 gates, far more than the spare modules hold, so it places new cells on every base
@@ -135,7 +135,7 @@ eco-views: eco-gds
 eco-except:
 	python3 scripts/frozen_except.py --check --changes $(ECO_DIR)/changes.tcl --config signoff/$(ECO_LEVEL)_$(ECO_VARIANT).toml
 
-# The project's own checks on the ECO'd top, with release 1.0's tile and the patched sources
+# The project's own checks on the ECO'd top, with the tile that its start database places and the patched sources
 ECO_TILE_SIGNOFF = build/signoff/shell_tile$(if $(filter-out base,$(BLOCK_VARIANT)),_$(BLOCK_VARIANT))
 ECO_CHECK_VARS = LEVEL=$(ECO_LEVEL) CHECKS=build/checks/$(ECO_VARIANT) CHECK_SOURCE=$(ECO_SRC) \
 	CHECK_DESIGN=designs/$(ECO_LEVEL)_$(ECO).json CHECK_LEVEL_RESULTS=$(ECO_RESULTS) CHECK_BLOCK_VARIANT=$(BLOCK_VARIANT) \
