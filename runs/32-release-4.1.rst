@@ -90,7 +90,11 @@ CI
 ``.ci/run`` passed on a second clean clone of a13ebae with an empty HOME
 and an empty build folder in 1,217 s (20 min 17 s), pinned to cores 8 to
 14 (``CPUS=8-13 THREADS=6`` under ``taskset -c 8-14``) while the release
-run above used cores 0 to 7.
+run above used cores 0 to 7. After the documents were brought to release
+4.1, ``.ci/run`` passed on a clean clone of 74a2065 (which changes only
+documents, records and make comments after a13ebae) with an empty HOME in
+1,150 s (19 min 10 s), pinned to cores 0 to 7 (``CPUS=0-7 THREADS=8``)
+with nothing else running.
 
 A dry run is not one
 --------------------

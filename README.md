@@ -130,8 +130,10 @@ hold to, unchecked) and ECO 2 on the top's; `make signoff` rebuilds and
 signs off release 4.1, and the older releases with `SIGNOFF_SET`
 (`SIGNOFF_SET=all` for every configuration). CI passed on a clean checkout
 of a13ebae with an empty HOME in 1,217 s (20 min 17 s), on seven cores (8
-to 14) beside the release run on the other eight (run record 32); the
-commits after it change docs and records only.
+to 14) beside the release run on the other eight, and on a clean checkout
+of 74a2065 in 1,150 s (19 min 10 s) on eight cores (0 to 7) that nothing
+else used (run record 32); the commits after it change docs and records
+only.
 
 ## Release 4.0: the fourth bases
 
